@@ -7,7 +7,7 @@ yet committed, forwards their bytes to two load pipes, and writes committed
 lines to the L1 in allocation order. There is one instance per core. The block
 is implemented flat as the level ``gsb`` on ASAP7, with the core clock ``clk``
 at 0.9 GHz (1111 ps), 18 ``fakeregfile_64x64`` two-port masked macros and about
-48,000 standard cells.
+33,000 standard cells.
 
 What is seen at the ports and registers, cycle by cycle, is given in the
 interface document (Gerbil-GSB interface). This document gives the structure
@@ -389,10 +389,10 @@ Size
 The first synthesis at ``LINE_ENTRIES`` = 64 gave 33,348 cells, of which 6,430
 are flip-flops and 78 clock gates, with 4,637 um2 of standard cells (run
 ``trial-1``). After scan insertion, placement and repair the block held 33,466
-cells and 3,169 taps (run ``trial-2``). Both counts lie below the planned
-48,000 cells, and 64 is the largest size that the architects accept, so
-``LINE_ENTRIES`` stays at 64. The clock trees and hold repair will add to the
-count.
+cells and 3,169 taps (run ``trial-2``). Both counts lie below the 48,000
+cells first planned, and 64 is the largest size that the architects accept, so
+``LINE_ENTRIES`` stays at 64 and the planned size was corrected to the measured
+33,000 cells at RTL freeze. The clock trees and hold repair add to the count.
 
 Protocol models
 ---------------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 66000
 
 [limits]
 ir_drop_pct = 3
@@ -81,3 +81,14 @@ max = 6
 figure = "bench_fill_latency"
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+min = 18100
+max = 18200
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
