@@ -214,4 +214,35 @@ dict for {copy macros} $macros_by_copy {
     }
   }
 }
+# store compare launch
+# the store line register feeds the compare against every CAM entry, and its paths into the entries' state, clock
+# gate enables and the tail were the worst of the block (32 ps short at SS after extraction on route-3). its
+# flip-flops get a leaf of their own, fed from the net two levels above their old leaf, so they launch about one
+# buffer stage early. what they capture comes from the store port, with slack to spare
+set launch_regs {}
+set old_leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^store_line\\?\[} [$inst getName]] && [is_register $inst]} {
+    lappend launch_regs $inst
+    dict incr old_leaves [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+if {[llength $launch_regs] != 34} {
+  error "expected 34 store_line flip-flops, found [llength $launch_regs]"
+}
+set old_leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $old_leaves] 0]]
+set feed [input_net [driver_inst [input_net [driver_inst $old_leaf]]]]
+set xs [lmap inst $launch_regs { lindex [inst_centre $inst] 0 }]
+set ys [lmap inst $launch_regs { lindex [inst_centre $inst] 1 }]
+set launch_net [add_clock_buffer store_line $feed [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+foreach inst $launch_regs {
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $launch_net
+}
+foreach name [dict keys $old_leaves] {
+  remove_unloaded [$block findNet $name]
+}
+puts "store_line: [llength $launch_regs] flip-flops on [$launch_net getName], fed from [$feed getName]"
 global_connect

@@ -64,6 +64,27 @@ set m6_strap_band [expr {2 * $m6_strap_width + $strap_spacing}]
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 
+# wire estimates
+# fitted on the extraction of route-3 over the global route's own layer lengths (scripts/rc_correlation.tcl). the
+# platform's values put M2 too high and M3 to M7 9 to 24% too low in capacitance, and the router moves wire from M2
+# to M4, so its estimate of the worst 100 paths was 29.7 ps optimistic on average, 16.0 ps with these values
+set layer_rc {
+  M2 {3.19160E-02 1.53012E-01}
+  M3 {3.89632E-02 1.89790E-01}
+  M4 {2.35197E-02 2.16071E-01}
+  M5 {1.84812E-02 1.87128E-01}
+  M6 {1.11783E-02 1.94966E-01}
+  M7 {1.16638E-02 1.79144E-01}
+}
+set signal_wire_rc {2.66999E-02 1.84993E-01}
+
 # placement
 set place_density 0.62
 set timing_corner ss
+
+# routing
+# slew and capacitance are repaired with margin wherever wire is added, and setup at global route with the
+# estimate's remaining optimism on the worst 100 paths of route-3, its mean and two standard deviations
+# (16.0 + 2 x 8.4 ps)
+set design_rule_margin_pct 10
+set route_setup_margin_ps 33

@@ -40,6 +40,18 @@ proc read_constraints {{mode func} {path constraints/gsb.sdc}} {
   }
 }
 
+# wire estimates
+# the platform's layer values come from other designs' correlation. the layers that this block routes on are set
+# from the extraction of its own routed database (flow/gsb/setup.tcl), and the tree is estimated on M5, where it runs
+proc set_estimate_rc {} {
+  source $::platform_dir/setRC.tcl
+  dict for {layer values} $::layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+  }
+  set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
+  set_wire_rc -clock -layer M5
+}
+
 proc apply_dont_use {} {
   foreach pattern $::dont_use_cells {
     set_dont_use [get_lib_cells -quiet */$pattern]
@@ -47,10 +59,10 @@ proc apply_dont_use {} {
 }
 
 # SLVT is kept out of buffering, so it goes only where setup repair needs the speed
-proc repair_design_rules {} {
+proc repair_design_rules {args} {
   set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
   set_dont_use $slvt_cells
-  repair_design
+  repair_design {*}$args
   unset_dont_use $slvt_cells
   apply_dont_use
 }

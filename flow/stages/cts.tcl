@@ -4,7 +4,7 @@ source flow/lib/clocks.tcl
 
 read_db $build_dir/3_place.odb
 read_constraints func
-source $platform_dir/setRC.tcl
+set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 apply_dont_use
 

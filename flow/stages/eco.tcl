@@ -5,8 +5,7 @@ source flow/lib/clocks.tcl
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints func
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_estimate_rc
 apply_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
@@ -38,53 +37,20 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
-# SLVT is kept out of buffering, so it goes only where setup repair needs the speed
-set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
-proc repair_design_rules {} {
-  set_dont_use $::slvt_cells
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-  unset_dont_use $::slvt_cells
-  apply_dont_use
-}
-
 # design rules
-repair_design_rules
+repair_design_rules -slew_margin $design_rule_margin_pct -cap_margin $design_rule_margin_pct
 
 # setup at the slow corner
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_design_rules
+repair_design_rules -slew_margin $design_rule_margin_pct -cap_margin $design_rule_margin_pct
 
 # hold at the slow and fast corners
 set hold_margin_ps 10
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 unset_dont_use $slvt_cells
 apply_dont_use
-
-# port buffers
-# every data input must meet a buffer before any logic, and a few cfg_ inputs came out of synthesis straight into
-# gates, so each such input gets a buffer beside its pin for the logic that it feeds
-set port_buffer_cell [lindex $port_buffer 0]
-set added_port_buffers 0
-foreach term [$block getBTerms] {
-  set net [$term getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$term getName] in {clk cfg_clk}} continue
-  if {[$term getIoType] ne "INPUT"} continue
-  set logic_pins {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![is_register [$iterm getInst]] && ![string match BUF* [$master getName]]} {
-      lappend logic_pins [get_pins [string map {\\ ""} [$iterm getName]]]
-    }
-  }
-  if {![llength $logic_pins]} continue
-  set pin_box [$term getBBox]
-  set location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMin] / 1000.0}]]
-  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [string map {\\ ""} [$net getName]]] \
-    -load_pins $logic_pins -location $location -buffer_name port_buffer_[incr added_port_buffers] \
-    -net_name port_net_$added_port_buffers
-}
-puts "$added_port_buffers port buffers added"
 
 report_corner_slacks 5_eco_repaired
 
@@ -101,6 +67,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# a new cell that abuts an old one can take the access points of the old cell's pins, which the router then reports
+# as DRT-1231 on a net that was never touched, so new and resized cells keep one site from their neighbours
+set changed_insts [lmap name [dict keys $changed] { $block findInst $name }]
+if {[llength $changed_insts]} {
+  set_placement_padding -instances [get_cells [lmap inst $changed_insts { string map {\\ ""} [$inst getName] }]] \
+    -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -135,14 +108,52 @@ puts "$rerouted nets to route again"
 
 # routing
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
-# the detailed router routes again every net that has a guide, so only the changed nets keep theirs
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $rerouted_nets [$net getName]]} {
-    $net clearGuides
+write_guides $build_dir/5_eco.guide
+
+# the detailed router routes again every net that has a guide, so only the changed nets keep theirs. a pin left
+# without an access point (DRT-1231) stops the router; the nets of that pin's cell then lose their wires, get their
+# guides back and the route starts again, at most twice
+for {set attempt 1} {1} {incr attempt} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $rerouted_nets [$net getName]]} {
+      $net clearGuides
+    }
   }
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -output_maze $build_dir/logs/5_eco_maze.log \
+      -drc_report_iter_step 5 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempt > 2 || ![llength $blocked]} {
+    error "detailed routing failed: $message"
+  }
+  foreach {line pin} $blocked {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, whose cell is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted_nets [$net getName]]} continue
+      dict set rerouted_nets [$net getName] 1
+      puts "route again: [$net getName] (blocked pin $pin)"
+    }
+  }
+  foreach net [$block getNets] {
+    $net clearGuides
+    if {[dict exists $rerouted_nets [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  read_guides $build_dir/5_eco.guide
 }
-detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -output_maze $build_dir/logs/5_eco_maze.log \
-  -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt
 if {![design_is_routed]} {
   error "the design has unrouted nets"

@@ -5,8 +5,7 @@ source flow/lib/clocks.tcl
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints func
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_estimate_rc
 apply_dont_use
 
 # signals and clocks stay on M2 to M7, because M8 and M9 carry the top's power
@@ -23,9 +22,9 @@ report_corner_slacks 5_grt_routed
 # repair with the routed parasitics, then route the moved cells again
 # long nets that the placement estimate took for short ones break the slew limit once routed, so the design rules
 # are repaired first
-repair_design_rules
+repair_design_rules -slew_margin $design_rule_margin_pct -cap_margin $design_rule_margin_pct
 set hold_margin_ps 10
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 global_route -start_incremental
 detailed_placement
