@@ -163,8 +163,46 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_hash,timing_model_$(corner)
 $(VIEW_DIR)/gsb_%.lib: $(BLOCK_DIR)/hash/timing_model_%
 	@mkdir -p $(VIEW_DIR)
 	$(call run_stage,7_timing_model_$*,CORNERS=$* $(OPENROAD) flow/stages/timing_model.tcl)
-views: $(VIEW_DIR)/gsb.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gsb_$(corner).lib) $(BLOCK_DIR)/6_final.gds \
-  $(BLOCK_DIR)/6_final.v $(BLOCK_DIR)/6_final.spef
+
+# netlists with and without supply pins, and the parasitics of each corner
+$(eval $(call stage_hash,netlist_view,$(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/6_final.spef $(SESSION) \
+  flow/stages/netlist_view.tcl))
+$(VIEW_DIR)/gsb.v: $(BLOCK_DIR)/hash/netlist_view
+	@mkdir -p $(VIEW_DIR)
+	$(call run_stage,7_netlist_view,$(OPENROAD) flow/stages/netlist_view.tcl)
+$(VIEW_DIR)/gsb_pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gsb_$(corner).spef): $(VIEW_DIR)/gsb.v
+
+# constraints of each mode as the top reads them
+VIEW_MODES := func shift
+$(foreach mode,$(VIEW_MODES),$(eval $(call stage_hash,sdc_view_$(mode),$(BLOCK_DIR)/6_final.odb $(SESSION) \
+  flow/stages/sdc_view.tcl)))
+$(VIEW_DIR)/gsb_%.sdc: $(BLOCK_DIR)/hash/sdc_view_%
+	@mkdir -p $(VIEW_DIR)
+	$(call run_stage,7_sdc_view_$*,MODE=$* $(OPENROAD) flow/stages/sdc_view.tcl)
+
+$(VIEW_DIR)/gsb.gds: $(BLOCK_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+views: $(VIEW_DIR)/gsb.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/gsb_$(corner).lib $(VIEW_DIR)/gsb_$(corner).spef) \
+  $(VIEW_DIR)/gsb.v $(VIEW_DIR)/gsb_pg.v $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/gsb_$(mode).sdc) $(VIEW_DIR)/gsb.gds
+
+# figures of the integration notes, from the final database, its views and its sign-off run
+# the target builds nothing, so it reports on whatever database and views are in place
+.PHONY: integration-figures
+SIGNOFF_REPORT ?= build/signoff/gsb/report.json
+integration-figures:
+	@for corner in $(VIEW_CORNERS); do \
+	  CORNERS=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BLOCK_DIR)/logs/clock_report_$$corner.log | \
+	    sed -n '/^clock figures/,$$p'; \
+	done
+	@echo; cat $(BLOCK_DIR)/reports/7_abstract.pins
+	@for corner in $(VIEW_CORNERS); do echo; cat $(BLOCK_DIR)/reports/7_timing_model_$$corner.rpt; done
+	@echo; echo "sign-off figures from $(SIGNOFF_REPORT)"
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; \
+	  print("\n".join(item["name"] + ": " + item["text"] for name in ("power", "ir") for item in report["checks"][name]["items"])); \
+	  print(" ".join(f"{key} {figures[key]:.2f}" for key in ("power_mw", "macro_power_mw", "leakage_power_mw")))' \
+	  $(SIGNOFF_REPORT)
 
 # checks
 check-floorplan: $(BLOCK_DIR)/3_stitch.odb

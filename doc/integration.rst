@@ -1,11 +1,19 @@
 Integration notes
 =================
 
-``gsb`` is one flat block, placed once per core beside the load-store unit.
-These notes list what the core and the chip top must provide. The cycle-level
-behaviour is in the interface document (Gerbil-GSB interface), and the
-structure, floorplan and clocking in the specification (Gerbil-GSB
-specification).
+``gsb`` is one flat hard block of 190.62 x 95.31 um, placed once per core
+beside the load-store unit. It has two clocks, ``clk`` at 1111 ps and
+``cfg_clk`` at 20 ns, and takes its supply from the top's M8 and M9 through
+its own M7 straps. These notes give what the core and the chip top must
+provide and what the hand-off views contain. The cycle-level behaviour is in
+the interface document (Gerbil-GSB interface), and the structure, floorplan and
+clocking in the specification (Gerbil-GSB specification).
+
+The block is not signed off. Every figure below names the run that made it.
+Figures marked route-3 come from the final database of route-3, after fill,
+and from its sign-off run. They will be measured again on the release run with
+``make integration-figures``, which prints every figure of these notes in one
+go.
 
 Obligations of the core
 -----------------------
@@ -43,112 +51,440 @@ Obligations of the core
      - Answers to loads of a rolled-back region are discarded by the core,
        since they may hold the rolled-back bytes.
 
-Clocks and resets
+Pins
+----
+
+Every signal pin is a rectangle on the die edge, and the top reaches it from
+outside the outline. The pin map below is read back from the abstract
+(route-3). The positions along each edge are those of the specification's
+floorplan, and the exact shapes are in ``gsb.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 74
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - north
+     - M5
+     - 402
+     - ``st_req_*``, ``st_ready``, ``st_overflow``, ``ld0_*``, ``ld1_*``,
+       ``ret_*``, ``rst_n``
+   * - east
+     - M4
+     - 621
+     - ``l1w_*``, ``fill_out_data[255:0]``, ``fill_out_ctrl[39:0]``
+   * - west
+     - M6
+     - 296
+     - ``fill_in_data[255:0]``, ``fill_in_ctrl[39:0]``
+   * - south
+     - M5
+     - 112
+     - ``cfg_*``, ``cfg_rst_n``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``, ``clk`` at the centre, ``cfg_clk``
+
+The abstract obstructs M1 to M7 over the whole outline, so the top routes
+signals around the block. M8 and M9 are free over it.
+
+Power grid
+----------
+
+The block's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7
+straps of 0.544 um that are its supply pins. The M7 straps run vertically over
+the core height, from y = 2.151 to 93.159 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 18 40
+
+   * - net
+     - straps
+     - pitch
+     - first at x
+     - layer
+   * - ``VSS``
+     - 18
+     - 10.8 um
+     - 3.888 um
+     - M7, 0.544 um wide
+   * - ``VDD``
+     - 17
+     - 10.8 um
+     - 4.932 um
+     - M7, 0.544 um wide
+
+The top's horizontal M8 straps cross the block and are joined by V7 vias to
+every M7 pin of their net that they cross. The M9 straps join the M8 straps in
+the top's own grid. Because every M7 pin spans the core height, any M8 pitch
+and offset lands on all 35 pins, but each M8 strap pair must cross the band
+from 2.151 to 93.159 um. The block's IR figures treat each M7 pin as an ideal
+supply over its whole length, so the drop along M7 between two M8 straps
+belongs to the top's share and must be kept small by the M8 pitch.
+
+Clocks
+------
+
+``clk`` and ``cfg_clk`` are asynchronous. Both must run while either reset is
+asserted. In shift mode both run at 10 ns in phase. Each clock has one tree,
+and the macros' clock pins hang on the register tree.
+
+The insertion delays below are measured by ``scripts/clock_report.tcl`` on the
+final database with its extracted parasitics, one corner per session, with the
+SDC's driving cell on the clock pins (route-3). Insertion is the latency from
+the clock pin to the clock pin of each register, the spread is the greatest
+less the least, and the port registers are those that a data port reaches
+through logic alone. The worst setup and hold skew is what OpenSTA reports
+between the launching and capturing clock pins of a timed path, with the
+derates and uncertainty of the SDC. Those pins include the clock gates and the
+macros, which sit early in the tree, so the skew is far larger than the spread
+of the registers.
+
+.. list-table:: Clock insertion and skew (ps, route-3)
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - figure
+     - ``clk`` SS
+     - ``clk`` TT
+     - ``clk`` FF
+     - ``cfg_clk`` SS
+     - ``cfg_clk`` TT
+     - ``cfg_clk`` FF
+   * - sinks
+     - 6379
+     - 6379
+     - 6379
+     - 174
+     - 174
+     - 174
+   * - mean insertion
+     - 303.2
+     - 223.6
+     - 178.9
+     - 110.2
+     - 80.0
+     - 63.7
+   * - least, greatest insertion
+     - 253.4, 334.9
+     - 185.6, 252.9
+     - 147.5, 206.4
+     - 107.4, 130.0
+     - 77.6, 94.2
+     - 61.3, 74.5
+   * - spread
+     - 81.5
+     - 67.3
+     - 58.9
+     - 22.6
+     - 16.6
+     - 13.2
+   * - port registers from the mean, at most
+     - 31.8
+     - 29.3
+     - 27.5
+     - 19.9
+     - 14.1
+     - 10.8
+   * - worst setup skew
+     - 235.3
+     - 184.9
+     - 156.7
+     - 94.0
+     - 77.9
+     - 69.4
+   * - worst hold skew
+     - -227.7
+     - -184.4
+     - -159.2
+     - -47.1
+     - -35.1
+     - -29.1
+
+The port budgets count from the mean register arrival, so the top must clock
+the registers that face the block at the mean insertion above, or give the
+block's clock pin that much less insertion when it builds its tree.
+
+Resets
+------
+
+Both resets are active low, sampled by their own clock and passed through a
+two-flop synchronizer and one register. A reset must last at least three
+cycles of the other domain's clock plus three of its own, so that the
+handshake on the far side sees the reset side's request and acknowledge low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 54
+
+   * - reset
+     - clock
+     - minimum length
+     - sequence
+   * - ``rst_n``
+     - ``clk``
+     - 64 cycles, 6 in shift mode
+     - Sampled low first at edge E and high again first at F, the ``clk``
+       logic is in reset from E+3 to F+2. ``st_ready`` is low from cycle E+2
+       and rises in cycle F+2. Every entry is discarded, ``l1w_valid`` is low
+       from cycle E+3, and no load is answered while the logic is in reset.
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 4 cycles, 6 in shift mode
+     - Sampled low first at G and high again first at H, the ring logic is in
+       reset from G+3 to H+2. ``cfg_out_valid`` is low from cycle G+3 to H+2,
+       and frames presented from cycle H+2 on are served. The core's copy of
+       CTRL follows within the round trip R of H+2.
+
+At power-up both resets must be asserted, because the core's copy of CTRL
+follows the ring's register only once the ring has been reset. Afterwards
+either can be applied alone, and both together act as each one alone. Each
+reset pin feeds only its synchronizer, and the SDC bounds it to one period of
+its clock from the pin (1111 ps and 20 ns), without the clock latency.
+
+Port budgets
+------------
+
+The SDC times every data port against the register whose clock arrival is
+nearest the mean of its clock (``-reference_pin``), with a minimum delay of 0.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+Setup carries 33 ps of uncertainty and hold 8 ps, with a derate of 5% on cells
+and nets and 10% on the macros, which have only a typical view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - ports
+     - input delay
+     - output delay
+     - clock
+   * - ``st_req_*``, ``ld0_req_*``, ``ld1_req_*``
+     - 445 ps
+     -
+     - ``clk``
+   * - ``ld0_rsp_*``, ``ld1_rsp_*``, ``st_ready``, ``st_overflow``
+     -
+     - 500 ps
+     - ``clk``
+   * - ``ret_*``, ``rst_n``
+     - 500 ps
+     -
+     - ``clk``
+   * - ``l1w_valid``, ``l1w_addr``, ``l1w_data``, ``l1w_be``
+     -
+     - 445 ps
+     - ``clk``
+   * - ``l1w_ready``
+     - 445 ps
+     -
+     - ``clk``
+   * - ``fill_in_*``, ``fill_out_*``
+     - 555 ps
+     - 555 ps
+     - ``clk``
+   * - ``cfg_in_*``, ``cfg_node_id``, ``cfg_out_*``, ``cfg_rst_n``
+     - 8000 ps
+     - 8000 ps
+     - ``cfg_clk``
+   * - ``scan_in[6:0]``, ``scan_en``, ``scan_out``
+     - 500 ps, 2000 ps in shift
+     - 500 ps, 2000 ps in shift
+     - ``clk``
+   * - ``scan_in[7]``
+     - 500 ps, 2000 ps in shift
+     -
+     - ``cfg_clk``
+
+Fill bus
+--------
+
+The L2-to-L1 fill bus (256 data and 40 control bits) enters on the west edge
+and leaves on the east edge. It passes two pipeline registers in the block,
+``u_fill_pipe`` stage 1 and the ``fill_out_`` registers, so ``fill_out_data``
+and ``fill_out_ctrl`` in cycle *c+2* equal ``fill_in_data`` and
+``fill_in_ctrl`` of cycle *c*, in reset too. The block never reads the bus and
+the pipe has no reset. Its budget is 555 ps on each side.
+
+Scan
+----
+
+The block has full scan in eight chains of 819 flip-flops each (run place-5).
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. In shift mode
+``scan_en`` is high and both clocks run at 10 ns in phase. Chain 7 starts with
+the ``cfg_clk`` flip-flops and passes the lockup latch ``u_scan_lockup7``
+(``DLLx1``, on ``cfg_clk``) before its ``clk`` flip-flops. Each ``scan_out``
+bit leaves through an AND gate with ``scan_en`` (``u_scan_out_gate0`` to
+``u_scan_out_gate7``), so it is low in functional mode. ``scan_en`` is also
+the test enable of every clock gate, and the functional SDC holds it at 0.
+
+Configuration ring
+------------------
+
+The ring carries one frame per ``cfg_clk`` cycle through every node. The
+``cfg_out_`` registers take the ``cfg_in_`` frame each cycle, so the block adds
+one cycle to the ring. A frame is addressed to the block when
+``cfg_in_valid`` is high and ``cfg_in_node`` equals the static strap
+``cfg_node_id``.
+
+.. list-table:: Frame
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - field
+     - bits
+     - meaning
+   * - ``valid``
+     - 1
+     - the frame holds a request
+   * - ``write``
+     - 1
+     - write the register, else read it
+   * - ``ack``
+     - 1
+     - set by the addressed node
+   * - ``node``
+     - 6
+     - address of the node
+   * - ``register``
+     - 2
+     - CTRL (0), REPLAY_PORT (1), REPLAY_OLDER (2), REPLAY_COLLISION (3)
+   * - ``data``
+     - 32
+     - write data, or the read value that the node puts in its place
+
+The register contents and the round-trip bound R are in the interface
+document.
+
+IR drop and power
 -----------------
 
-``clk`` is the core clock at 1111 ps. ``cfg_clk`` is the 20 ns configuration
-ring clock, asynchronous to ``clk``. Both must run while either reset is
-asserted. ``rst_n`` must be low for at least 64 ``clk`` cycles and
-``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The two resets may be applied
-alone or together, in any order.
+The block is signed off against a static IR drop of 3% per rail with ideal
+supplies at its M7 pins. The drop in the top's grid down to those pins adds to
+it, so the chip budget must leave the top its share above the block's
+measured drop.
 
-In shift mode both clocks run at 10 ns in phase with ``scan_en`` high. The
-eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and chain 7 starts
-with the ``cfg_clk`` flip-flops.
+.. list-table:: Static IR drop (route-3 sign-off, TT, 0.7 V)
+   :header-rows: 1
+   :widths: 14 14 14 58
 
-Pins and power
---------------
+   * - rail
+     - drop
+     - limit
+     - worst point
+   * - ``VDD``
+     - 2.25% (15.8 mV)
+     - 3%
+     - at ``u_array0.u_word4.u_macro``
+   * - ``VSS``
+     - 1.96% (13.7 mV)
+     - 3%
+     - at ``u_array0.u_mask.u_macro``
 
-The store, load, commit and response ports are on the north edge, the L1 write
-port and ``fill_out_`` on the east edge, ``fill_in_`` on the west edge, and the
-configuration ring, scan and clock pins on the south edge. Signals use M2 to
-M7. The block's supply pins are its M7 straps, and M8 and M9 are left to the
-top's grid.
-
-The fill bus passes through in exactly two cycles and is never read. Its input
-and output budgets are 555 ps each.
+The power behind those figures is that of the sustained workload of the
+testbench in functional mode at TT (test ``workload``), 140.2 mW in all. The
+18 macros account for 116.9 mW of it, namely 89.9 mW that their typical
+Liberty view gives at the workload's activity and 27.0 mW from the 1.5 mW per
+macro that the requirements fix for IR analysis. The standard cells take
+23.3 mW. Leakage is 2.4 mW, and 2.3 mW of it is the macros'. The macro figures have no characterized
+source, so the power and the IR drop are estimates. The activity comes from a
+simulation without cell delays, which leaves out glitch power.
 
 Hand-off views
 --------------
 
-``make views`` builds the block's hand-off views under ``build/gsb`` from the
-routed database.
+``make views`` builds the views under ``build/gsb/views`` from the final
+database of ``make signoff`` (``6_final.odb`` and the files written with it).
+None of them is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 35 45
+   :widths: 18 30 52
 
    * - view
      - file
-     - content
+     - content and check
    * - layout
-     - ``6_final.gds``
-     - standard cells and wiring. The fakeregfile macros are empty cells.
+     - ``gsb.gds``
+     - the filled layout of ``make gds``. The fakeregfile macros are empty
+       cells, since the kit has no layout for them.
    * - abstract
-     - ``views/gsb.lef``
-     - outline, pins, supply pins and obstructions
+     - ``gsb.lef``
+     - outline, pins, supply pins and obstructions, read back against the
+       database
    * - timing models
-     - ``views/gsb_ss.lib``, ``gsb_tt.lib``, ``gsb_ff.lib``
-     - one Liberty cell ``gsb`` per corner, libraries ``gsb_ss`` and so on
-   * - netlist
-     - ``6_final.v``
-     - the routed netlist
+     - ``gsb_ss.lib``, ``gsb_tt.lib``, ``gsb_ff.lib``
+     - one cell ``gsb`` per corner in libraries ``gsb_ss`` and so on, checked
+       port by port against flat timing
+   * - netlists
+     - ``gsb.v``, ``gsb_pg.v``
+     - the final netlist without and with supply pins, each linked back
    * - parasitics
-     - ``6_final.spef``
-     - extracted from the routed database
+     - ``gsb_ss.spef``, ``gsb_tt.spef``, ``gsb_ff.spef``
+     - the OpenRCX extraction of the final database
    * - constraints
-     - ``constraints/gsb.sdc``
-     - the block's own SDC, which reads ``/opt/signoff/sdc.tcl`` for the port
-       budgets
+     - ``gsb_func.sdc``, ``gsb_shift.sdc``
+     - the block's SDC of each mode as written by OpenSTA, read back
 
 The abstract is written by ``write_abstract_lef`` with every used layer
-obstructed. M1 to M7 are blocked over the whole outline, so the top routes
-signals around the block and reaches its pins from the edge. The signal pins
-lie on M4 to M6 at the edges given above, and ``VDD`` and ``VSS`` are the
-block's M7 straps (17 each). The stage reads the LEF back into a fresh
-database and stops if its size, any pin's direction, use or shapes, or the set
-of obstructed layers differ from the routed block.
+obstructed whole. The stage reads it into a fresh database and stops if the
+size differs from the die, if any pin differs from its port in direction, use
+or shapes, if a signal pin does not touch exactly one edge, if a supply pin has
+a shape off M7 or its straps are not at the planned 10.8 um pitch, or if any of
+M1 to M7 is not obstructed over the whole outline or another layer is.
 
-Each timing model is written by ``write_timing_model`` in an OpenROAD session
-that loads its own corner alone, because with several corners loaded the fast
-model would take the slow corner's delays and hide hold misses at the top. The
-session reads the routed database, its SPEF and the SDC in functional mode
-with the built tree. The SDC's input driving cell and output load are left
-out, since the model would otherwise count them into every arc and the top
-then adds its own. The driving cell alone would add about 31 ps (SS), 19 ps
-(TT) and 12 ps (FF) to the clock-to-output arcs. The stage then reads the model back in a fresh ``sta`` session,
-times it as a top would (propagated clocks, no external load), and stops if
-the worst clock-to-output arc of any output interface differs from flat
-timing of the same path by more than 1 ps. On the route-2 database the two
-agreed within 0.1 ps at every corner.
+``gsb.v`` leaves out the fillers and taps, which have no Liberty view, and
+holds 40,131 instances (route-3). ``gsb_pg.v`` keeps them for LVS and holds
+252,494. Each is linked against the LEF views in a fresh session, and the
+stage stops if its instance or port count differs from the database or a
+supply pin of ``gsb_pg.v`` is off its own net.
+
+The kit has one set of extraction rules (``rcx_patterns.rules``) with a single
+process corner, so the three SPEF files are the same extraction under three
+names. The stage stops if the rules file ever holds more than one corner.
+
+The SDC files are written by ``write_sdc`` after the block's
+``constraints/gsb.sdc`` is read in each mode as the sign-off reads it, with
+``scan_en`` held by case analysis (0 in functional mode, 1 in shift mode). The
+reference pins of the port budgets are resolved to register clock pins, so a
+top reads the files without the sign-off's own Tcl. Each file is read back in
+a fresh session that stops at any warning, and the stage stops unless the
+worst and total setup and hold slack and the number of clocks agree with the
+session that wrote it.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in a session that loads its
+own corner alone, because with several corners loaded the fast model would
+take the slow corner's delays. The session reads the final database, its SPEF
+and the functional SDC with the built tree and ``scan_en`` held low, so the
+model has no arcs from ``scan_en`` or to ``scan_out``. The SDC's input driving
+cell, output load and port delays are left out, since the model would
+otherwise count the first two into every arc and the top adds its own. The
+driving cell alone would add 31.7 ps (SS), 18.7 ps (TT) and 11.9 ps (FF) to a
+clock-to-output arc. The cell area is set to the outline, 18,168 um2, and the
+leakage to that of the flat block at the corner.
+
+The stage then reads the model back in a fresh ``sta`` session, times it as a
+top would (propagated clocks, no external load, zero port delays, no
+uncertainty) and compares every port with flat timing of the final database at
+the same corner without derates. It stops if the latest clock-to-output
+arrival of any output or the setup or hold of any input differs by more than
+1 ps and 1%. On route-3 all 1,411 timed ports agreed to within 0.1 ps at SS,
+TT and FF.
 
 Every arc counts from the block's ``clk`` or ``cfg_clk`` pin and contains the
-block's clock tree. The model also carries the tree's least and greatest
-insertion delay as a clock tree path. The port budgets count from the mean
-register latency, so a top must clock the registers that face the block at
-that latency, or give the block's clock pin that insertion delay when it
-builds its tree.
+block's clock tree. The model carries each tree's least and greatest insertion
+as its clock tree path. A setup figure is the time before the clock edge at
+the block's pin by which an input must be stable (a negative value is after
+the edge), and a hold figure the time after the edge for which it must stay.
+Each value below is the worst port of its interface, and the port named is the
+worst one at SS.
 
-The models leave out the following, and a top must allow for it:
-
-- OCV derates. ``write_timing_model`` drops the SDC's derates, so the top
-  applies its own to the block's arcs.
-- Early delays. A clock-to-output arc carries the late path only, so a hold
-  check at the top reads the block's outputs up to 19 ps (SS), 15 ps (TT) and
-  12 ps (FF) later than flat timing does. Hold from the block's outputs must
-  be checked flat, or kept that far from zero.
-- Macro corners. The fakeregfile macros have only a typical view, so arcs that
-  pass through or end at a macro are estimates at every corner.
-
-Measured figures
-~~~~~~~~~~~~~~~~
-
-These figures were measured on the route-2 database by running the two stage
-scripts directly. ``make views`` itself was not run. They contain no derate,
-uncertainty, driving cell or external load. Each value is the worst port of
-its interface at that corner, and the port named is the worst one at SS.
-
-.. list-table:: Clock to output (ps)
+.. list-table:: Clock to output (ps, route-3)
    :header-rows: 1
    :widths: 22 28 16 16 16
 
@@ -158,36 +494,32 @@ its interface at that corner, and the port named is the worst one at SS.
      - TT
      - FF
    * - load responses
-     - ``ld1_rsp_data[27]``
-     - 383.3
-     - 283.5
-     - 228.5
+     - ``ld0_rsp_data[20]``
+     - 409.8
+     - 298.5
+     - 233.9
    * - store status
      - ``st_ready``
-     - 401.5
-     - 298.0
-     - 239.8
+     - 387.7
+     - 285.4
+     - 227.7
    * - L1 write
-     - ``l1w_addr[39]``
-     - 554.8
-     - 413.8
-     - 340.5
+     - ``l1w_be[7]``
+     - 549.8
+     - 409.9
+     - 329.0
    * - fill bus out
-     - ``fill_out_data[211]``
-     - 478.4
-     - 358.8
-     - 293.6
+     - ``fill_out_data[93]``
+     - 469.8
+     - 339.2
+     - 272.6
    * - ring out (``cfg_clk``)
-     - ``cfg_out_ack``
-     - 181.1
-     - 130.1
-     - 101.1
+     - ``cfg_out_data[14]``
+     - 185.7
+     - 133.8
+     - 104.3
 
-Setup is the time before the clock edge at the block's pin by which an input
-must be stable (a negative value is after the edge), and hold the time after
-the edge for which it must stay.
-
-.. list-table:: Input setup and hold (ps)
+.. list-table:: Input setup and hold (ps, route-3)
    :header-rows: 1
    :widths: 22 28 8 8 8 9 9 8
 
@@ -199,48 +531,72 @@ the edge for which it must stay.
      - hold SS
      - hold TT
      - hold FF
-   * - store and load requests
+   * - store requests
      - ``st_req_valid``
-     - 117.0
-     - 58.2
-     - 25.1
-     - 145.0
-     - 126.3
-     - 117.8
+     - 96.4
+     - 45.9
+     - 20.4
+     - 147.2
+     - 122.3
+     - 110.4
+   * - load requests
+     - ``ld1_req_addr[7]``
+     - -30.0
+     - -46.3
+     - -53.4
+     - 133.5
+     - 116.8
+     - 108.6
    * - commit and rollback
-     - ``ret_rollback_region[1]``
-     - -72.9
-     - -75.2
-     - -75.0
-     - 158.8
-     - 130.9
-     - 117.0
+     - ``ret_rollback_region[0]``
+     - -70.7
+     - -73.9
+     - -71.1
+     - 159.2
+     - 126.5
+     - 112.3
    * - ``l1w_ready``
      - ``l1w_ready``
-     - 136.6
-     - 88.4
-     - 60.8
-     - 200.4
-     - 148.7
-     - 122.3
+     - 225.3
+     - 145.6
+     - 101.1
+     - 145.4
+     - 109.8
+     - 94.4
    * - fill bus in
-     - ``fill_in_data[32]``
-     - 77.5
-     - 18.8
-     - -12.7
-     - 244.6
-     - 182.6
-     - 152.0
+     - ``fill_in_data[87]``
+     - -5.0
+     - -24.0
+     - -33.8
+     - 233.7
+     - 169.4
+     - 136.0
    * - ring in (``cfg_clk``)
      - ``cfg_node_id[1]``
-     - 340.6
-     - 230.5
-     - 173.4
-     - 37.4
-     - 30.9
-     - 30.2
+     - 342.9
+     - 236.3
+     - 187.1
+     - 37.2
+     - 33.5
+     - 32.5
+   * - ``rst_n``
+     - ``rst_n``
+     - -74.3
+     - -74.3
+     - -72.6
+     - 123.0
+     - 107.4
+     - 99.7
+   * - ``cfg_rst_n`` (``cfg_clk``)
+     - ``cfg_rst_n``
+     - 20.7
+     - 5.7
+     - -1.4
+     - 22.2
+     - 22.8
+     - 24.7
 
-.. list-table:: Clock latency (ps)
+.. list-table:: Clock latency in the models (ps, route-3)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -249,18 +605,62 @@ the edge for which it must stay.
      - TT
      - FF
    * - ``clk`` mean register latency
-     - 279.6
-     - 212.4
-     - 174.3
+     - 272.6
+     - 205.6
+     - 167.5
    * - ``clk`` clock tree path, least and greatest
-     - 227.3, 357.4
-     - 171.6, 279.9
-     - 139.8, 239.7
+     - 218.8, 389.8
+     - 164.9, 305.2
+     - 134.0, 256.6
    * - ``cfg_clk`` mean register latency
-     - 90.6
-     - 67.9
-     - 55.3
+     - 91.1
+     - 68.3
+     - 55.7
    * - ``cfg_clk`` clock tree path, least and greatest
-     - 85.4, 115.1
-     - 64.1, 85.4
-     - 52.1, 68.7
+     - 85.7, 113.3
+     - 64.1, 84.1
+     - 52.0, 67.6
+   * - leakage (mW), of which 2.320 from the macros
+     - 2.768
+     - 2.366
+     - 2.346
+
+The latencies of the models are lower than those of the clock table above,
+because the models have no driving cell on the clock pins.
+
+The models leave out the following, and a top must allow for it:
+
+- OCV derates. ``write_timing_model`` drops the SDC's derates, so the top
+  applies its own to the block's arcs.
+- Early delays. A clock-to-output arc carries the late path only, so a hold
+  check at the top reads the block's outputs up to 20.3 ps (SS), 14.9 ps (TT)
+  and 11.8 ps (FF) later than flat timing does (``l1w_`` is the worst). Hold
+  from the block's outputs must be checked flat, or kept that far from zero.
+- Reset bounds. The model times ``rst_n`` and ``cfg_rst_n`` against their
+  clocks as synchronous inputs. The block's own bound of one period from the
+  pin is in the SDC, and a top that drives the resets asynchronously applies
+  it in place of those figures.
+- Macro corners. The fakeregfile macros have only a typical view. On route-3
+  no input's worst path ends at a macro and no output's starts at one, so no
+  arc of the models rests on the macro view. The stage marks such a pin as an
+  estimate in the Liberty file if one appears. The macros' leakage, 2.320 mW at
+  every corner, comes from the typical view and is an estimate, as the
+  Liberty comment says.
+
+Not checked
+-----------
+
+- No top has read the views. Pin access through the obstructions, which cover
+  the pins on their layers, and the V7 vias of a top grid onto the M7 supply
+  pins have not been tried in a top-level route or ``pdngen`` run.
+- ``make views`` has not run as a whole. The view stages were run directly on
+  the route-3 files, because the repair on the routed database stops in
+  detailed routing, so ``make signoff`` does not yet reach a final database.
+- The layout view is copied from ``make gds`` without a check of its own.
+  DRC and LVS passed on route-3 in its sign-off run.
+- The three SPEF files carry one RC corner, so interconnect does not vary
+  with the corner in any view.
+- The SDC read-back compares slacks without parasitics. The clock figures are
+  measured in functional mode only.
+- The power, the IR drop and the macros' part of the leakage rest on the
+  macro estimates above.

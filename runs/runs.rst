@@ -444,3 +444,121 @@ net's wires, give it a guide again through the incremental global route, and
 route once more. It has not been written or run. No final database, SPEF or
 sign-off run exists for eco-1, so the figures above are estimates and the
 route-3 sign-off stands.
+
+rc-1: the estimate against the extraction
+-----------------------------------------
+
+grt-5 estimated -6.9 ps after repair and route-3 extracted -32.0 ps on the
+same design, so repair before routing aimed at the wrong figure.
+``scripts/rc_correlation.tcl`` compares, net by net, the global route's
+estimate on 5_grt.odb with the extraction of 5_route.odb, and fits capacitance
+and resistance per um on each layer. On route-3 it printed::
+
+    layer      guide     routed  ratio |   c_kit c_signal c_clock
+    M2        127445      72703  0.570 |  0.1845  0.1508  0.1610
+    M3        178114     143503  0.806 |  0.1540  0.1910  0.1885
+    M4         95563     105542  1.104 |  0.1894  0.2144  0.1501
+    M5         78389      77781  0.992 |  0.1716  0.1901  0.1906
+    class    nets ... c_est   c_ext ext/est
+    long     3082 ... 47941   53088  1.107
+
+The routed wire is shorter than the guides (500,000 against 579,000 um), so
+detours are not the cause. The router moves wire off M2 onto M4, and the
+extracted capacitance per um is 9 to 24% above the platform's values on M3 to
+M7 and 18% below on M2. Long nets, among them the store line's broadcast into
+the CAM, came out 10.7% over the estimate. Vias matched (1.006 times the
+platform's resistance), and the estimate's clock latency was 17.7 ps high at
+the mean, which nearly cancels between launch and capture (+2.1 ps on the
+worst paths). The flow now sets the fitted layer values (``flow/gsb/setup.tcl``),
+and repair at global route works to a setup margin of 33 ps, the mean and two
+standard deviations of what is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - worst 100 endpoints of route-3, estimate less extraction
+     - platform RC
+     - fitted RC
+   * - mean error (ps)
+     - +29.7
+     - +16.0
+   * - standard deviation (ps)
+     - 7.7
+     - 8.4
+   * - range (ps)
+     - +14.5 to +73.2
+     - +6.5 to +48.6
+   * - worst slack by estimate, extraction -32.0 ps
+     - -6.9
+     - -25.0
+
+The remaining error lies in single nets: the store line's broadcast nets are
+still 20 to 34 ps slower in the extraction, and the capture latency of the
+``superseder``, ``permanent`` and ``state`` registers is overestimated. The
+fit was checked at SS on route-3 only, not at FF and not on placement
+estimates.
+
+cts-3: the store compare
+------------------------
+
+The worst path of route-3 runs from ``store_line[12]`` into the enable of an
+entry's clock gate. The path report of the sign-off database shows the
+launch register clocked at 328.8 ps, the gate at 203.9 ps, since the tree
+builder put two buffer levels below each gate, and 942 ps of logic from the
+launch clock pin, with the store line's output at a slew of 155 ps into six
+loads. Of the endpoints within 30 ps of the worst, 442 start at
+``store_line`` and end in the entries' gates, ``state``, ``superseder``,
+``permanent`` and ``tail_onehot``. The logic fits the cycle, so no RTL change
+followed.
+
+A first attempt gave 66 gates of the core clock a strong gate (ICGx5) that
+drives their 36 registers directly, so that the gate's clock pin could stand
+later. Hung on the net above the nearest leaf, the gate saw a 180 ps slew and
+brought its registers to 415 ps. Left where the tree put it, with clock
+buffers ahead to meet the mean, it needed 23 buffers in all, because the
+strong gate under 25 fF took about 70 ps, nearly what the removed levels had.
+The setup slack after the tree stayed at +7.5 ps, so the change was dropped.
+
+The adopted fix clocks the 34 ``store_line`` flip-flops from a leaf of their
+own, fed two levels above their old leaf. They launch at 294.5 ps, 34 ps
+earlier, and capture only from the store port, whose paths have hundreds of
+picoseconds to spare. After the tree the store compare's worst path has
++59.0 ps with placement parasitics, the worst path of the block is now
+``u_region_tracker.rollback_slot`` into ``tail_onehot``, and the port
+registers stay within 28.3 ps of the mean at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - after the tree and its repair, placement parasitics
+     - route-3 flow
+     - gates direct
+     - store line early
+   * - worst setup before repair (ps)
+     - +7.5
+     - +7.5
+     - +4.9
+   * - store line into a gate enable (ps)
+     - not read
+     - not read
+     - +59.0
+   * - hold buffers at the tree
+     - 3,817
+     - not read
+     - 3,508
+   * - port registers from the mean at SS (ps)
+     - 28.2
+     - 33.4
+     - 28.3
+
+place-6: port buffers
+---------------------
+
+Every data port now gets a BUFx2 beside its pin in the repair stage after
+global placement, where before only the inputs that reached gates were
+buffered, in the repair on the routed database. On route-3's placement the
+stage added 1,175 buffers, the cell count rose from 33,783 to 34,949 and the
+utilization from 56.83% to 57.33%, and the slack with ideal clocks stayed at
++36.5 ps.
