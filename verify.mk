@@ -2,7 +2,7 @@
 
 SIGNOFF := signoff run signoff/gsb.toml
 SIGNOFF_CORES ?= 6
-.PHONY: bench mutants coverage model fourstate test-fourstate scan-shift test-scan-shift check-targets test-targets ci ci-function ci-early signoff
+.PHONY: bench mutants coverage model formal test-formal fourstate test-fourstate scan-shift test-scan-shift check-targets test-targets ci ci-function ci-early signoff
 
 bench:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -16,6 +16,13 @@ coverage:
 # protocol models, outside CI
 model:
 	$(MAKE) -C model
+
+# properties for the mutants that no port sequence shows, and each property on its own mutant
+formal:
+	bash tests/formal/run.sh . build/formal
+
+test-formal:
+	bash tests/formal/expect_failure.sh build/formal-cases
 
 fourstate:
 	bash tests/fourstate/run.sh . build/fourstate
@@ -64,4 +71,5 @@ ci:
 	@mkdir -p build
 	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) place
-	$(MAKE) ci-early fourstate test-fourstate test-flow-checks scan-shift test-scan-shift check-targets test-targets
+	$(MAKE) ci-early fourstate test-fourstate formal test-formal test-flow-checks scan-shift test-scan-shift check-targets \
+	  test-targets
