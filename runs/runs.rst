@@ -562,3 +562,117 @@ buffered, in the repair on the routed database. On route-3's placement the
 stage added 1,175 buffers, the cell count rose from 33,783 to 34,949 and the
 utilization from 56.83% to 57.33%, and the slack with ideal clocks stayed at
 +36.5 ps.
+
+eco-2: the routed repair with padded cells
+------------------------------------------
+
+The repair stage was run again on route-3 with each new or resized cell kept
+one site from its neighbours and with DRT-1231 caught (the blocked cell's nets
+lose their wires and are routed again from their guides). Repair added or
+resized 842 cells and marked 1,581 nets to route again. The first iteration
+of the detailed route took 18.7 minutes at 6 threads and left::
+
+    [INFO DRT-0199]   Number of violations = 5299.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      184    420      0    168      0     37      0     26      0     38      0      1
+    Short                0    587     32    585      5    302     26    254      0    357      0     14
+    eolKeepOut           0    387      0    324      0    324      0     90      0    144      0      3
+
+against 4,774 in eco-1. Shorts lie on every layer up to M7, so they come from
+the rerouted nets' paths through a routed block, not from pins beside the new
+cells, and the padding changed little. The run was stopped in its second
+iteration to leave memory for route-4, so DRT-1231 was not met again and the
+retry is untested. A routed repair on this scale costs about as much as the
+whole detailed route, so the flow now repairs at global route against the
+fitted estimate with a margin, and the routed repair is left with what that
+misses.
+
+cts-4: hold at its cause
+------------------------
+
+``scripts/hold_buffers.tcl`` sorts the hold buffers of a run by the stage
+that added them and by the class of the worst hold path through each. On
+route-3 it gave, in the ``func`` mode on the extracted routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class
+     - tree stage
+     - global route
+     - detailed route
+     - total
+   * - scan shift (QN to SI)
+     - 2,033
+     - 332
+     - 0
+     - 2,365
+   * - drain read line into the held line
+     - 1
+     - 7
+     - 0
+     - 8
+   * - fill pipe
+     - 62
+     - 210
+     - 0
+     - 272
+   * - input ports
+     - 1,274
+     - 24
+     - 0
+     - 1,298
+   * - others, macro inputs among them
+     - 447
+     - 555
+     - 0
+     - 1,002
+
+Only 2,462 of the 6,543 chain links had both flip-flops on one leaf, because
+the chains are stitched by location before the tree exists. A link between
+branches that part near the root meets the 5% derate on both branches, the
+8 ps uncertainty and the 10 ps margin on a bare QN-to-SI wire, so most links
+needed a buffer even where the mean skew was near zero (median -1 ps, worst
+-40 ps at FF). The shift mode showed nearly the same endpoints as ``func``.
+Balancing gated against free leaves is no longer an option of the tree
+builder (``-balance_levels`` is reported obsolete, CTS-0132), and larger
+leaves (40 sinks, 60 um) put the port registers 48 ps from the mean.
+
+The flow now orders each chain after the tree by the rank of its flip-flops
+in a depth-first walk of the tree, so a shift crosses to another leaf only
+where the chain moves on. Each chain keeps its flip-flops, its ``cfg_clk``
+head and lockup latch and its synchronizer pairs, and its length, so the scan
+shift simulation is unchanged. The new order is written to
+``scan_chains_cts.tsv``. On the placement of route-4 (commit 998bd98):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after the tree and its repair
+     - stitched order
+     - ordered by leaf
+   * - hold before repair, SS / FF (ps)
+     - -70.5 / -46.2
+     - -60.3 / -41.9
+   * - hold TNS before repair, SS / FF (ps)
+     - -14,260 / -15,561
+     - -10,660 / -11,007
+   * - hold buffers
+     - 3,579
+     - 1,582
+   * - setup at SS after repair (ps)
+     - +7.5
+     - +11.9
+   * - cells
+     - 39,708
+     - 37,711
+   * - port registers from the mean at SS (ps)
+     - 30.1
+     - 31.5
+
+The input ports' hold buffers come from their 0 ps minimum input delay
+against the mean clock arrival, a budget of the specification, and the macro
+inputs' from the macro clock pins, which stand 39 to 74 ps after the
+registers that feed them at FF. Neither was changed.

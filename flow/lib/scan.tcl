@@ -280,3 +280,187 @@ proc stitch_scan_chains {chain_count chain_file} {
   global_connect
   return $lengths
 }
+
+# clock sinks of a net in tree order, depth first, nearest branch or flop first
+proc tree_order {net here_name} {
+  upvar 1 $here_name here
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match DLL* $master]} {
+      lappend children [list sink $inst]
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      set below [$inst findITerm $output]
+      if {$below ne "NULL" && [$below getNet] ne "NULL"} {
+        lappend children [list branch $inst [$below getNet]]
+      }
+    }
+  }
+  set order {}
+  while {[llength $children]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach child $children {
+      lassign [inst_centre [lindex $child 1]] x y
+      set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set child [lindex $children $best]
+    set children [lreplace $children $best $best]
+    if {[lindex $child 0] eq "sink"} {
+      lappend order [lindex $child 1]
+      set here [inst_centre [lindex $child 1]]
+    } else {
+      lappend order {*}[tree_order [lindex $child 2] here]
+    }
+  }
+  return $order
+}
+
+# scan inputs and lockup latch inputs that the net reaches, through buffers at most
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+      lappend found [$iterm getInst]
+    } elseif {[string match BUF* $master]} {
+      lappend found {*}[scan_loads [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# the chains are stitched before the tree exists, and neighbours on different leaves need hold buffers for the
+# skew and derate between their branches. after the tree each chain keeps its flops, cfg_clk head, lockup latch and
+# synchronizer pairs, and is ordered by the rank of its flops in the tree, so a shift crosses a leaf boundary only
+# where the chain moves on to its next leaf
+proc order_chains_by_leaf {chain_count chain_file} {
+  set block [ord::get_db_block]
+  set rank {}
+  foreach clock {clk cfg_clk} {
+    set here {0 0}
+    foreach inst [tree_order [port_net $clock] here] {
+      dict set rank $inst [dict size $rank]
+    }
+  }
+
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set cells {}
+    set net [port_net scan_in\[$chain\]]
+    while {[llength [set next [scan_loads $net]]] == 1} {
+      set inst [lindex $next 0]
+      lappend cells $inst
+      set net [[$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]] getNet]
+    }
+    if {[llength $next] > 1} {
+      error "scan chain $chain forks after [llength $cells] cells"
+    }
+    set gate [$block findInst u_scan_out_gate$chain]
+    if {$gate eq "NULL" || [[$gate findITerm A] getNet] ne $net} {
+      error "scan chain $chain does not end in u_scan_out_gate$chain"
+    }
+    dict set chains $chain [concat $cells [list $gate]]
+  }
+
+  set domain_of {}
+  foreach clock {clk cfg_clk} {
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set domain_of $inst $clock
+      }
+    }
+  }
+  set pairs [synchronizer_pairs $domain_of]
+  set seconds [dict values $pairs]
+
+  set handle [open $chain_file w]
+  puts $handle "chain\tposition\tinstance\tmaster"
+  set dead {}
+  dict for {chain cells} $chains {
+    set gate [lindex $cells end]
+    set body [lrange $cells 0 end-1]
+    set lockup [lsearch -inline -glob [lmap cell $body { $cell getName }] u_scan_lockup*]
+    set segments [list $body]
+    if {$lockup ne ""} {
+      set split [lsearch -exact [lmap cell $body { $cell getName }] $lockup]
+      set segments [list [lrange $body 0 [expr {$split - 1}]] [lrange $body [expr {$split + 1}] end]]
+    }
+    set head [[[lindex $body 0] findITerm SI] getNet]
+
+    set ordered {}
+    foreach segment $segments {
+      set units [lmap inst $segment { expr {$inst in $seconds ? [continue] : $inst} }]
+      foreach inst $units {
+        if {![dict exists $rank $inst]} {
+          error "[$inst getName] of chain $chain is no sink of a clock tree"
+        }
+      }
+      set ranked [lsort -integer -index 0 [lmap inst $units { list [dict get $rank $inst] $inst }]]
+      set units [lmap entry $ranked { lindex $entry 1 }]
+      lappend ordered [with_second_stages $units $pairs]
+    }
+
+    foreach inst $body {
+      if {[string match DLL* [[$inst getMaster] getName]]} {
+        set pin [$inst findITerm D]
+      } else {
+        set pin [$inst findITerm SI]
+      }
+      lappend dead [$pin getNet]
+      $pin disconnect
+    }
+    set gate_input [$gate findITerm A]
+    lappend dead [$gate_input getNet]
+    $gate_input disconnect
+
+    set cells [lindex $ordered 0]
+    if {$lockup ne ""} {
+      set latch [$block findInst $lockup]
+      lappend cells $latch {*}[lindex $ordered 1]
+      $latch setLocation {*}[inst_centre [lindex $ordered 0 end]]
+    }
+    set previous $head
+    set position 0
+    foreach inst $cells {
+      if {[string match DLL* [[$inst getMaster] getName]]} {
+        [$inst findITerm D] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+      } else {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block [$inst getName]_scan_q]
+          [$inst findITerm QN] connect $previous
+        }
+      }
+      puts $handle "$chain\t$position\t[$inst getName]\t[[$inst getMaster] getName]"
+      incr position
+    }
+    $gate_input connect $previous
+    $gate setLocation {*}[inst_centre [lindex $cells end]]
+    puts $handle "$chain\t$position\t[$gate getName]\t[[$gate getMaster] getName]"
+  }
+  close $handle
+
+  # buffers that fed only the old neighbours
+  foreach net [lsort -unique $dead] {
+    set driver [driver_inst $net]
+    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      remove_dead_drivers $net
+    }
+  }
+  global_connect
+}

@@ -9,6 +9,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 apply_dont_use
 
 source flow/gsb/clock.tcl
+
+# scan order by leaf
+# the stitch stage's chain file still describes the placed database, so the order after the tree has a file of its own
+order_chains_by_leaf 8 $build_dir/scan_chains_cts.tsv
 detailed_placement
 
 # port budgets follow the tree from here on
