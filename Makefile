@@ -131,7 +131,12 @@ $(BLOCK_DIR)/6_final.def $(BLOCK_DIR)/6_final.v $(BLOCK_DIR)/6_final.spef: $(BLO
 $(eval $(call stage_hash,final_image,$(BLOCK_DIR)/6_final.def scripts/layout_image.py))
 $(BLOCK_DIR)/6_final.png: $(BLOCK_DIR)/hash/final_image
 	$(call run_stage,6_image,$(PYTHON_EXE) scripts/layout_image.py $(BLOCK_DIR)/6_final.def $@ routed)
-final: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/6_final.png
+
+# units of the final layout, coloured by hierarchy and, for flattened cells, by their neighbours
+$(eval $(call stage_hash,unit_map,$(BLOCK_DIR)/6_final.def scripts/unit_map.py))
+$(BLOCK_DIR)/6_final_units.png: $(BLOCK_DIR)/hash/unit_map
+	$(call run_stage,6_unit_map,$(PYTHON_EXE) scripts/unit_map.py $(BLOCK_DIR)/6_final.def $@)
+final: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/6_final.png $(BLOCK_DIR)/6_final_units.png
 
 # layout stream
 # the fakeregfile macros have no layout in the kit, so they stay empty cells

@@ -493,7 +493,8 @@ standard deviations of what is left.
      - -6.9
      - -25.0
 
-The remaining error lies in single nets: the store line's broadcast nets are
+The script's table of the worst 100 endpoints, before and after, is kept in
+``runs/rc-1.txt``. The remaining error lies in single nets: the store line's broadcast nets are
 still 20 to 34 ps slower in the extraction, and the capture latency of the
 ``superseder``, ``permanent`` and ``state`` registers is overestimated. The
 fit was checked at SS on route-3 only, not at FF and not on placement
