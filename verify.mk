@@ -2,7 +2,7 @@
 
 SIGNOFF := signoff run signoff/gsb.toml
 SIGNOFF_CORES ?= 6
-.PHONY: bench mutants coverage model formal test-formal fourstate test-fourstate scan-shift test-scan-shift check-targets test-targets ci ci-function ci-early signoff
+.PHONY: bench mutants coverage model formal test-formal fourstate test-fourstate scan-shift test-scan-shift check-targets test-targets ci ci-function ci-early signoff record release
 
 bench:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -55,6 +55,14 @@ signoff: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/6_final.gds
 	$(MAKE) fourstate test-fourstate
 	$(MAKE) test-targets test-scan-shift TARGET_DB=$(BLOCK_DIR)/6_final.odb SCAN_DB=$(BLOCK_DIR)/6_final.odb
 	@tail -1 build/signoff-gsb.log | grep -qE "SIGNOFF (PASS|OPEN)"
+
+# the figures of a passing whole run, to commit as runs/signoff.csv, and the release bars, with nothing open
+record: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/6_final.gds
+	$(SIGNOFF) -j 12 --record --out build/signoff/record | tee build/signoff-record.log
+
+release: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/6_final.gds
+	$(SIGNOFF) -j 12 --release --out build/signoff/release | tee build/signoff-release.log
+	@tail -1 build/signoff-release.log | grep -q "SIGNOFF PASS"
 
 # the function checks and the flow through placement run side by side
 ci-function:

@@ -198,15 +198,27 @@ stages, on the drain's line buffer and beat register, and on the CTRL register.
 
 The tree builder places no buffer over a macro, so the registers of the east
 strip were first driven from buffers west of copy 1 whose nets, once routed,
-went round the copy and came about 60 ps late (run route-2). After the tree
-is built, every clock buffer whose loads all stand in the strip is therefore
-moved to the centre of its loads, and this is repeated up the tree. Copy 1 is
-then crossed once, high in the tree, by nets with few loads.
+went round the copy and came about 60 ps late (run route-2). The strip's leaf
+buffers therefore get a subtree of their own at the same depth: a buffer at
+the strip's centre, fed from the net two levels above the leaves, and one
+buffer for each group of eight leaves, so copy 1 is crossed once by a net with
+a single load.
+
+The 34 ``store_line`` flip-flops launch the store compare into all 64 CAM
+entries, whose paths into the entries' clock gate enables, ``state``,
+``superseder`` and ``tail_onehot`` are the longest of the block. The gate
+enables are captured at the gate's clock pin, about 125 ps before the
+registers. These flip-flops take their clock from a leaf of their own, fed two
+levels above their old leaf, so they launch about 34 ps early at SS. They
+capture only from the store port, whose paths have ample slack.
 
 Flip-flops are mapped with QN outputs, swapped to ``SDFH`` scan flip-flops by
 an odb script after the floorplan and stitched by location into eight chains
-after global placement. Scan flip-flops have no asynchronous reset, so the RTL
-uses synchronous resets. The ``cfg_clk`` flip-flops sit at the head of chain 7,
+after global placement. Once the tree is built, each chain is ordered by the
+rank of its flip-flops in a depth-first walk of the tree, keeping its cells,
+head, lockup latch and synchronizer pairs, so that neighbours share a leaf and
+need no hold buffer on the shift path. Scan flip-flops have no asynchronous
+reset, so the RTL uses synchronous resets. The ``cfg_clk`` flip-flops sit at the head of chain 7,
 with a ``DLLx1`` lockup latch before the ``clk`` flip-flops. In shift mode both
 clocks run at 10 ns with ``scan_en`` high.
 
