@@ -131,6 +131,60 @@ after detailed routing. Overflow and DRC are not measured before routing.
      - not run
      - 835 at the stop
      - 861 cells added or resized
+   * - place-6
+     - 2e0d9f6
+     - repair after global placement, port buffers
+     - +36.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 34,949, 57.33%
+   * - cts-3
+     - 2e0d9f6
+     - tree and repair, store line early
+     - +6.3
+     - 0
+     - +5.3
+     - not run
+     - not run
+     - 3,508 hold buffers
+   * - eco-2
+     - 2e0d9f6
+     - repair on route-3, padded, stopped in detailed route
+     - not run
+     - not run
+     - not run
+     - not run
+     - 5,299 after iteration 0
+     - 842 cells added or resized
+   * - grt-6
+     - 2e0d9f6
+     - global route, repair, fitted RC (stopped in detailed route)
+     - +21.1
+     - 0
+     - -47.4
+     - 0
+     - not run
+     - 40,732, 60.82%
+   * - cts-4
+     - 2e0d9f6
+     - tree and repair, scan order by leaf
+     - +11.9
+     - 0
+     - +9.3
+     - not run
+     - not run
+     - 37,711, 59.43%
+   * - route-4
+     - 2e0d9f6
+     - global and detailed route (release run)
+     - -4.8
+     - -5
+     - -1.3
+     - 0
+     - 0
+     - 38,645, 59.93%
 
 Placed cells exclude the taps (3,169 up to route-2, 3,312 from place-5).
 Utilization counts cells, taps and macros over the core, 184.41 x 92.07 um up
@@ -677,3 +731,48 @@ The input ports' hold buffers come from their 0 ps minimum input delay
 against the mean clock arrival, a budget of the specification, and the macro
 inputs' from the macro clock pins, which stand 39 to 74 ps after the
 registers that feed them at FF. Neither was changed.
+
+grt-6 and route-4: the flow with the fitted estimate
+----------------------------------------------------
+
+grt-6 (commit 63aa0b9) and route-4 (commit 005d1f0, which adds the scan order
+by leaf) ran the whole flow from a clean checkout at 8 threads. Both read
+-27 to -28 ps at SS from the global route with the fitted layer RC before
+repair, against -6.9 ps that the platform's values gave on route-3, and both
+repaired to the 33 ps margin as far as it went:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after global route and repair, fitted estimate
+     - grt-6
+     - route-4
+   * - setup at SS before / after repair (ps)
+     - -28.3 / +21.1
+     - -27.0 / +19.2
+   * - hold at FF after repair (ps)
+     - -47.4
+     - -0.2
+   * - hold buffers at global route
+     - 906
+     - 794
+   * - cells, utilization
+     - 40,732, 60.82%
+     - 38,645, 59.93%
+   * - overflow
+     - 0
+     - 0 (M3 at 54.2%)
+
+grt-6 was stopped in its detailed route so that route-4 had the memory. The
+detailed route of route-4 converged to no violation in 4,217 s (peak 17.7 GB),
+from 20,828 violations after the first iteration. Its extraction, before any
+repair on the routed database, read::
+
+    setup ss worst -4.8 total -4.8
+    hold ss worst 19.4 total 0.0
+    hold ff worst -1.3 total -2.1
+
+against -32.0 ps and -30.3 ps on route-3. The estimate was still 24 ps
+optimistic on the worst path, within the margin, and the repair on the routed
+database found 12 slew violations, one setup endpoint and 93 hold endpoints.
