@@ -110,9 +110,19 @@ puts "$rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
 write_guides $build_dir/5_eco.guide
 
-# the detailed router routes again every net that has a guide, so only the changed nets keep theirs. a pin left
-# without an access point (DRT-1231) stops the router; the nets of that pin's cell then lose their wires, get their
-# guides back and the route starts again, at most twice
+# the detailed router routes again every net that has a guide, so only the changed nets keep theirs. on route-4
+# the router kept about 500 spacing violations on untouched gated clock nets beside the rails, and a pin can be left
+# without an access point (DRT-1231), which stops it. either way the nets named are added to the changed ones, lose
+# their wires and get their guides back, and the route starts again, at most three times
+proc drc_nets {path} {
+  set handle [open $path]
+  set names [regexp -all -inline -line {net:(\S+)} [read $handle]]
+  close $handle
+  return [lsort -unique [lmap {match name} $names { set name }]]
+}
+
+# the first attempt runs one iteration, enough to name the nets that the router cannot mend around
+set iterations {1 5 5}
 for {set attempt 1} {1} {incr attempt} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $rerouted_nets [$net getName]]} {
@@ -122,30 +132,43 @@ for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -output_maze $build_dir/logs/5_eco_maze.log \
-      -drc_report_iter_step 5 -verbose 1
+      -droute_end_iter [lindex $iterations $attempt-1] -verbose 1
   } message]
   set log [utl::teeStringEnd]
-  if {!$failed} break
-  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$attempt > 2 || ![llength $blocked]} {
-    error "detailed routing failed: $message"
+
+  set again {}
+  if {$failed} {
+    set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $blocked]} {
+      error "detailed routing failed: $message"
+    }
+    foreach {line pin} $blocked {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose cell is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend again [[$iterm getNet] getName]
+        }
+      }
+    }
+  } else {
+    set again [drc_nets $build_dir/reports/5_eco_drc.rpt]
+    if {![llength $again]} break
   }
-  foreach {line pin} $blocked {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, whose cell is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted_nets [$net getName]]} continue
-      dict set rerouted_nets [$net getName] 1
-      puts "route again: [$net getName] (blocked pin $pin)"
-    }
+  if {$attempt == 3} {
+    error "detailed routing left violations after $attempt attempts, listed in $build_dir/reports/5_eco_drc.rpt"
   }
+
+  set added 0
+  foreach name $again {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted_nets $name]} continue
+    dict set rerouted_nets $name 1
+    incr added
+  }
+  puts "attempt $attempt: [llength $again] nets named, $added of them routed again from now on"
   foreach net [$block getNets] {
     $net clearGuides
     if {[dict exists $rerouted_nets [$net getName]] && [$net getWire] ne "NULL"} {
