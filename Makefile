@@ -122,10 +122,13 @@ $(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/hash/eco
 eco: $(BLOCK_DIR)/5_eco.odb
 
 # fill, final database and extracted timing
-$(eval $(call stage_hash,final,$(BLOCK_DIR)/5_eco.odb $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl \
+# ROUTED_REPAIR=0 finishes the routed database without the repair, whose route does not converge on route-4
+ROUTED_REPAIR ?= 1
+FINAL_SOURCE := $(if $(filter 1,$(ROUTED_REPAIR)),5_eco.odb,5_route.odb)
+$(eval $(call stage_hash,final,$(BLOCK_DIR)/$(FINAL_SOURCE) $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl \
   flow/stages/final.tcl))
 $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/hash/final
-	$(call run_stage,6_final,CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/stages/final.tcl)
+	$(call run_stage,6_final,CORNERS="$(HOLD_CORNERS)" FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/stages/final.tcl)
 $(BLOCK_DIR)/6_final.def $(BLOCK_DIR)/6_final.v $(BLOCK_DIR)/6_final.spef: $(BLOCK_DIR)/6_final.odb
 
 $(eval $(call stage_hash,final_image,$(BLOCK_DIR)/6_final.def scripts/layout_image.py))

@@ -2,7 +2,7 @@ source flow/lib/session.tcl
 source flow/lib/scan.tcl
 source flow/lib/clocks.tcl
 
-read_db $build_dir/5_eco.odb
+read_db $build_dir/[expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_eco.odb"}]
 set ::clock_tree_built 1
 read_constraints func
 
