@@ -776,3 +776,34 @@ repair on the routed database, read::
 against -32.0 ps and -30.3 ps on route-3. The estimate was still 24 ps
 optimistic on the worst path, within the margin, and the repair on the routed
 database found 12 slew violations, one setup endpoint and 93 hold endpoints.
+
+eco-3: the routed repair on route-4
+-----------------------------------
+
+The repair on route-4's extraction found little to do::
+
+    [INFO RSZ-0034] Found 12 slew violations.
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 93 hold buffers.
+    setup ss worst 5.6 total 0.0
+    hold ff worst 10.0 total 0.0
+
+It added or resized 113 cells and marked 219 nets to route again, but the
+detailed route did not converge. It went from 1,107 violations after the
+first iteration to 522, 527, 509, 508 and 508, and every count held the same
+class::
+
+    Viol/Layer          M1     M2     M3
+    Metal Spacing      172    327      1
+
+The report names the gated clock nets of the CAM entries
+(``u_line_cam.g_entry[*].entry_clock`` and their root nets) against VDD and
+VSS on M1 and M2, none of which the repair touched, and the router does not
+rip them up. The stage was stopped, and a second version routes the nets that
+a first iteration names again from their guides. Its second attempt, with
+286 more nets, started at 4,202 violations and again held 173 M1 spacing
+violations between those clock nets and the rails, so these come from pin
+access in the repair's own session rather than from stale wires. The route
+of route-4 itself ended with none. The cause was not found in the time of the
+release run, which was therefore finished from route-4 without the repair
+(``make signoff ROUTED_REPAIR=0``), and the routed repair stays open.
