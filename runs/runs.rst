@@ -760,6 +760,24 @@ repaired to the 33 ps margin as far as it went:
    * - cells, utilization
      - 40,732, 60.82%
      - 38,645, 59.93%
+   * - eco-3
+     - 2e0d9f6
+     - repair on route-4, detailed route stopped
+     - +5.6 (estimate)
+     - 0
+     - +10.0 (estimate)
+     - not run
+     - 508 at the stop
+     - 113 cells added or resized
+   * - release
+     - 2e0d9f6
+     - route-4 finished without the routed repair, whole sign-off
+     - -4.8
+     - -5
+     - -1.3
+     - 0
+     - 0
+     - 38,645 cells before fill
    * - overflow
      - 0
      - 0 (M3 at 54.2%)
@@ -807,3 +825,23 @@ access in the repair's own session rather than from stale wires. The route
 of route-4 itself ended with none. The cause was not found in the time of the
 release run, which was therefore finished from route-4 without the repair
 (``make signoff ROUTED_REPAIR=0``), and the routed repair stays open.
+
+release: route-4 as the release
+-------------------------------
+
+The release run started ``make signoff`` at 18:05 from a clean checkout of
+005d1f0 at 8 threads. Synthesis to the global route took 21 minutes, the
+detailed route 70 minutes (4,217 s) and its extraction 29 s. The routed
+repair (eco-3) then ran for two attempts, about 55 minutes each, and was
+stopped. ``make signoff ROUTED_REPAIR=0`` finished the final database (123 s),
+the layout stream (8 s) and the whole sign-off (583 s), which gave::
+
+    SIGNOFF FAIL gsb (not signed off): 25 passed; failed: slack, electrical; open: record
+
+The pending rows for slack and electrical were written from this run, so it
+reports both as failed, and a second whole run on the same database reads
+them. On the final database the scan shift simulation moved a pattern through
+all eight chains of 819 cells with no wrong bit, the four-state simulation
+passed (526 cycles, no unknown control output), and the target checks passed
+(SLVT 0.8%, no withdrawn macro). ``runs/signoff-route4.txt`` holds the
+sign-off's lines.
