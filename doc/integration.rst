@@ -10,10 +10,14 @@ the interface document (Gerbil-GSB interface), and the structure, floorplan and
 clocking in the specification (Gerbil-GSB specification).
 
 The block is not signed off. Every figure below names the run that made it.
-Figures marked route-3 come from the final database of route-3, after fill,
-and from its sign-off run. They will be measured again on the release run with
-``make integration-figures``, which prints every figure of these notes in one
-go.
+Figures marked route-4 come from the final database of the release run,
+route-4, after fill, and from its sign-off run, as ``make
+integration-figures`` printed them (``runs/integration-route4.txt``). The
+pin map, the supply pins, the IR drop and the power of route-4 equal those of
+route-3. Figures still marked route-3, the timing model tables among them, come
+from the final database of route-3. The models of route-4 were written and
+checked by ``make views`` (all 1,411 ports within 1 ps and 1% at every corner),
+and their figures are in the same file.
 
 Obligations of the core
 -----------------------
@@ -56,7 +60,7 @@ Pins
 
 Every signal pin is a rectangle on the die edge, and the top reaches it from
 outside the outline. The pin map below is read back from the abstract
-(route-3). The positions along each edge are those of the specification's
+(route-4). The positions along each edge are those of the specification's
 floorplan, and the exact shapes are in ``gsb.lef``.
 
 .. list-table::
@@ -133,7 +137,7 @@ and the macros' clock pins hang on the register tree.
 
 The insertion delays below are measured by ``scripts/clock_report.tcl`` on the
 final database with its extracted parasitics, one corner per session, with the
-SDC's driving cell on the clock pins (route-3). Insertion is the latency from
+SDC's driving cell on the clock pins (route-4, the release run). Insertion is the latency from
 the clock pin to the clock pin of each register, the spread is the greatest
 less the least, and the port registers are those that a data port reaches
 through logic alone. The worst setup and hold skew is what OpenSTA reports
@@ -142,7 +146,7 @@ derates and uncertainty of the SDC. Those pins include the clock gates and the
 macros, which sit early in the tree, so the skew is far larger than the spread
 of the registers.
 
-.. list-table:: Clock insertion and skew (ps, route-3)
+.. list-table:: Clock insertion and skew (ps, route-4)
    :header-rows: 1
    :widths: 40 10 10 10 10 10 10
 
@@ -161,47 +165,47 @@ of the registers.
      - 174
      - 174
    * - mean insertion
-     - 303.2
-     - 223.6
-     - 178.9
-     - 110.2
-     - 80.0
-     - 63.7
+     - 303.0
+     - 222.8
+     - 177.6
+     - 108.7
+     - 79.2
+     - 63.2
    * - least, greatest insertion
-     - 253.4, 334.9
-     - 185.6, 252.9
-     - 147.5, 206.4
-     - 107.4, 130.0
-     - 77.6, 94.2
-     - 61.3, 74.5
+     - 258.5, 330.6
+     - 189.3, 244.1
+     - 150.4, 196.5
+     - 106.3, 129.3
+     - 77.0, 94.0
+     - 61.0, 74.6
    * - spread
-     - 81.5
-     - 67.3
-     - 58.9
-     - 22.6
-     - 16.6
-     - 13.2
+     - 72.1
+     - 54.8
+     - 46.1
+     - 23.0
+     - 17.0
+     - 13.6
    * - port registers from the mean, at most
-     - 31.8
-     - 29.3
-     - 27.5
-     - 19.9
-     - 14.1
-     - 10.8
+     - 29.4
+     - 21.9
+     - 17.6
+     - 20.6
+     - 14.8
+     - 11.4
    * - worst setup skew
-     - 235.3
-     - 184.9
-     - 156.7
-     - 94.0
-     - 77.9
-     - 69.4
+     - 230.5
+     - 181.1
+     - 153.7
+     - 92.6
+     - 76.4
+     - 67.6
    * - worst hold skew
-     - -227.7
-     - -184.4
      - -159.2
-     - -47.1
-     - -35.1
-     - -29.1
+     - -122.9
+     - -102.6
+     - -48.5
+     - -36.7
+     - -29.9
 
 The port budgets count from the mean register arrival, so the top must clock
 the registers that face the block at the mean insertion above, or give the
@@ -366,7 +370,7 @@ supplies at its M7 pins. The drop in the top's grid down to those pins adds to
 it, so the chip budget must leave the top its share above the block's
 measured drop.
 
-.. list-table:: Static IR drop (route-3 sign-off, TT, 0.7 V)
+.. list-table:: Static IR drop (route-4 sign-off, TT, 0.7 V)
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -653,11 +657,11 @@ Not checked
 - No top has read the views. Pin access through the obstructions, which cover
   the pins on their layers, and the V7 vias of a top grid onto the M7 supply
   pins have not been tried in a top-level route or ``pdngen`` run.
-- ``make views`` has not run as a whole. The view stages were run directly on
-  the route-3 files, because the repair on the routed database stops in
-  detailed routing, so ``make signoff`` does not yet reach a final database.
+- ``make views`` ran as a whole on route-4 (460 s), which was finished
+  without the repair on the routed database, and the block is not signed off
+  (setup -4.8 ps at SS, hold -1.3 ps at FF, 15 pins over the slew limit).
 - The layout view is copied from ``make gds`` without a check of its own.
-  DRC and LVS passed on route-3 in its sign-off run.
+  DRC and LVS passed on route-4 in its sign-off run.
 - The three SPEF files carry one RC corner, so interconnect does not vary
   with the corner in any view.
 - The SDC read-back compares slacks without parasitics. The clock figures are
