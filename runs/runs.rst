@@ -839,8 +839,10 @@ the layout stream (8 s) and the whole sign-off (583 s), which gave::
     SIGNOFF FAIL gsb (not signed off): 25 passed; failed: slack, electrical; open: record
 
 The pending rows for slack and electrical were written from this run, so it
-reports both as failed, and a second whole run on the same database reads
-them. On the final database the scan shift simulation moved a pattern through
+reports both as failed. A second whole run on the same database with those
+rows in place gave::
+
+    SIGNOFF OPEN gsb (not signed off): 25 passed; open: slack, electrical, record On the final database the scan shift simulation moved a pattern through
 all eight chains of 819 cells with no wrong bit, the four-state simulation
 passed (526 cycles, no unknown control output), and the target checks passed
 (SLVT 0.8%, no withdrawn macro). ``runs/signoff-route4.txt`` holds the

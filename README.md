@@ -24,7 +24,11 @@ the pending list and documents, so the stages before them kept their inputs
 and were not rerun. Its whole sign-off run
 gave SIGNOFF FAIL with 25 checks passing, among them drc, lvs, gatesim, equiv,
 rtl, crossings, clocks, routing, power, ir, goals, bench, coverage and
-mutants. The run's report lines are in `runs/signoff-route4.txt`.
+mutants. A second whole run on the same database, with the pending rows
+below in place, gave SIGNOFF OPEN with the same 25 checks passing and slack,
+electrical and record open. `signoff run --release` is not run to a pass,
+since nothing may be open for it. The first run's report lines are in
+`runs/signoff-route4.txt`.
 
 What is open:
 
