@@ -110,10 +110,10 @@ puts "$rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
 write_guides $build_dir/5_eco.guide
 
-# the detailed router routes again every net that has a guide, so only the changed nets keep theirs. on route-4
-# the router kept about 500 spacing violations on untouched gated clock nets beside the rails, and a pin can be left
-# without an access point (DRT-1231), which stops it. either way the nets named are added to the changed ones, lose
-# their wires and get their guides back, and the route starts again, at most three times
+# the detailed router routes again every net that has a guide, so only the changed nets keep theirs. a pin can be
+# left without an access point (DRT-1231), which stops it, and violations can be left: either way the nets named are
+# added to the changed ones, lose their wires and get their guides back, and the route starts again, at most three
+# times
 proc drc_nets {path} {
   set handle [open $path]
   set names [regexp -all -inline -line {net:(\S+)} [read $handle]]
@@ -121,18 +121,41 @@ proc drc_nets {path} {
   return [lsort -unique [lmap {match name} $names { set name }]]
 }
 
-# the first attempt runs one iteration, enough to name the nets that the router cannot mend around
-set iterations {1 5 5}
+# the clock tree's nets carry a non-default rule of double spacing. read back from the routed database, their wires
+# beside the clock gates are counted by the router in this session as spacing violations against the rails, about
+# 500 that it could neither mend nor route around (eco-3), although the route itself ended with none; rerouting a
+# single signal net of route-4 with the rules kept showed 171 of them, and with the rules taken off the untouched
+# nets, none (eco-4). the sign-off
+# deck knows no non-default rule. so a net whose wires the repair keeps has its rule taken off while the router
+# runs, and gets it back afterwards; a net that is routed again keeps its rule
+set ndr_rules {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set ndr_rules [$net getName] [$net getNonDefaultRule]
+  }
+}
+
 for {set attempt 1} {1} {incr attempt} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $rerouted_nets [$net getName]]} {
       $net clearGuides
     }
   }
+  set kept_without_rule 0
+  dict for {name rule} $ndr_rules {
+    set net [$block findNet $name]
+    if {[dict exists $rerouted_nets $name]} {
+      $net setNonDefaultRule $rule
+    } else {
+      $net setNonDefaultRule NULL
+      incr kept_without_rule
+    }
+  }
+  puts "attempt $attempt: [dict size $ndr_rules] nets with a non-default rule, $kept_without_rule of them kept as routed"
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -output_maze $build_dir/logs/5_eco_maze.log \
-      -droute_end_iter [lindex $iterations $attempt-1] -verbose 1
+      -verbose 1
   } message]
   set log [utl::teeStringEnd]
 
@@ -176,6 +199,9 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   read_guides $build_dir/5_eco.guide
+}
+dict for {name rule} $ndr_rules {
+  [$block findNet $name] setNonDefaultRule $rule
 }
 check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt
 if {![design_is_routed]} {
