@@ -117,8 +117,14 @@ $(BLOCK_DIR)/5_route.spef: $(BLOCK_DIR)/hash/route_spef
 
 $(eval $(call stage_hash,eco,$(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route.spef $(SESSION) flow/lib/scan.tcl \
   flow/lib/clocks.tcl flow/stages/eco.tcl))
-$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/hash/eco
-	$(call run_stage,5_eco,CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/stages/eco.tcl)
+$(BLOCK_DIR)/5_eco_place.odb: $(BLOCK_DIR)/hash/eco
+	$(call run_stage,5_eco_place,CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/stages/eco.tcl)
+$(BLOCK_DIR)/5_eco.guide $(BLOCK_DIR)/5_eco_nets.txt $(BLOCK_DIR)/5_eco_cells.txt: $(BLOCK_DIR)/5_eco_place.odb
+
+$(eval $(call stage_hash,eco_route,$(BLOCK_DIR)/5_eco_place.odb $(BLOCK_DIR)/5_eco.guide $(BLOCK_DIR)/5_eco_nets.txt \
+  $(BLOCK_DIR)/5_eco_cells.txt $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl flow/stages/eco_route.tcl))
+$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/hash/eco_route
+	$(call run_stage,5_eco,CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/stages/eco_route.tcl)
 eco: $(BLOCK_DIR)/5_eco.odb
 
 # fill, final database and extracted timing
