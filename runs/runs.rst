@@ -185,6 +185,24 @@ after detailed routing. Overflow and DRC are not measured before routing.
      - 0
      - 0
      - 38,645, 59.93%
+   * - eco-3
+     - 2e0d9f6
+     - repair on route-4, detailed route stopped
+     - +5.6 (estimate)
+     - 0
+     - +10.0 (estimate)
+     - not run
+     - 508 at the stop
+     - 113 cells added or resized
+   * - release
+     - 2e0d9f6
+     - route-4 finished without the routed repair, whole sign-off
+     - -4.8
+     - -5
+     - -1.3
+     - 0
+     - 0
+     - 38,645 cells before fill
 
 Placed cells exclude the taps (3,169 up to route-2, 3,312 from place-5).
 Utilization counts cells, taps and macros over the core, 184.41 x 92.07 um up
@@ -760,24 +778,6 @@ repaired to the 33 ps margin as far as it went:
    * - cells, utilization
      - 40,732, 60.82%
      - 38,645, 59.93%
-   * - eco-3
-     - 2e0d9f6
-     - repair on route-4, detailed route stopped
-     - +5.6 (estimate)
-     - 0
-     - +10.0 (estimate)
-     - not run
-     - 508 at the stop
-     - 113 cells added or resized
-   * - release
-     - 2e0d9f6
-     - route-4 finished without the routed repair, whole sign-off
-     - -4.8
-     - -5
-     - -1.3
-     - 0
-     - 0
-     - 38,645 cells before fill
    * - overflow
      - 0
      - 0 (M3 at 54.2%)
@@ -842,7 +842,9 @@ The pending rows for slack and electrical were written from this run, so it
 reports both as failed. A second whole run on the same database with those
 rows in place gave::
 
-    SIGNOFF OPEN gsb (not signed off): 25 passed; open: slack, electrical, record On the final database the scan shift simulation moved a pattern through
+    SIGNOFF OPEN gsb (not signed off): 25 passed; open: slack, electrical, record
+
+On the final database the scan shift simulation moved a pattern through
 all eight chains of 819 cells with no wrong bit, the four-state simulation
 passed (526 cycles, no unknown control output), and the target checks passed
 (SLVT 0.8%, no withdrawn macro). ``runs/signoff-route4.txt`` holds the

@@ -20,6 +20,108 @@ foreach name [split [string trim [read $handle]] \n] {
 }
 close $handle
 puts "[dict size $rerouted_nets] nets to route again"
+
+# a cell that the repair added, resized or moved can sit under the M2 wires and the M1-M2 vias of a net that the
+# repair left alone. the router keeps such a net's wires and cannot move them, so the cell's pins may have no access
+# that does not short them (eco-5: eight M2 shorts held for sixteen iterations, and a rerun's report named a
+# changed net and an untouched one in every violation). so every net with a wire on M1 or
+# M2, or a via out of M1 or M2, over a changed cell or within a site of it, loses its wires and is routed again too
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(0.054 * $dbu)}]
+set boxes {}
+set handle [open $build_dir/5_eco_cells.txt]
+foreach name [split [string trim [read $handle]] \n] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$name, a changed cell, is not in the database"
+  }
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+close $handle
+
+# the boxes are kept in bins of about 2 um, so that a shape is tested only against the boxes near it
+set bin [expr {2 * $dbu}]
+set bins {}
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      dict lappend bins $i,$j $box
+    }
+  }
+}
+
+proc overlaps {x0 y0 x1 y1 bins} {
+  set bin $::bin
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      if {![dict exists $bins $i,$j]} continue
+      foreach box [dict get $bins $i,$j] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# the wire's segments on M1 and M2 and its vias whose lower layer is M1 or M2, tested against the changed cells
+proc wire_over_boxes {wire bins} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$layer in {M1 M2}} {
+        set from [expr {$last eq "" ? $point : $last}]
+        lassign $from xa ya
+        lassign $point xb yb
+        if {[overlaps [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] [expr {max($xa, $xb)}] [expr {max($ya, $yb)}] \
+               $bins]} {
+          return 1
+        }
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      if {[[$via getBottomLayer] getName] in {M1 M2} && $last ne ""} {
+        lassign $last x y
+        if {[overlaps $x $y $x $y $bins]} {
+          return 1
+        }
+      }
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+}
+
+set over 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted_nets [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {[wire_over_boxes $wire $bins]} {
+    dict set rerouted_nets [$net getName] 1
+    odb::dbWire_destroy $wire
+    incr over
+  }
+}
+puts "[llength $boxes] cells changed, $over nets over them routed again too"
+
 foreach net [$block getNets] {
   $net clearGuides
 }
