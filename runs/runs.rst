@@ -824,7 +824,70 @@ violations between those clock nets and the rails, so these come from pin
 access in the repair's own session rather than from stale wires. The route
 of route-4 itself ended with none. The cause was not found in the time of the
 release run, which was therefore finished from route-4 without the repair
-(``make signoff ROUTED_REPAIR=0``), and the routed repair stays open.
+(``make signoff ROUTED_REPAIR=0``). eco-4 then found the cause, and the
+inference above, that pin access in the repair's session made them, was wrong.
+
+eco-4: the clock nets' non-default rule
+---------------------------------------
+
+The clock tree's 172 nets carry a non-default rule of double spacing at the
+default widths (``CTS_NDR_*``: 36 nm on M1 to M3, 48 nm on M4 and M5). An
+experiment on route-4's routed database, outside the flow at 4 threads,
+removed the wires of one signal net (``net3650``), cleared every other net's
+guides and ran one iteration of the detailed router:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rule on the untouched clock nets
+     - violations in the first iteration
+   * - kept
+     - 171 by 30%, 432 by 80% (stopped there)
+   * - taken off while the router runs
+     - 0 (12.5 minutes)
+
+So the router in a new session counts the routed wires of the clock nets
+against their own rule, although the route that drew them ended with none,
+and with a single net to route it cannot mend them. The sign-off deck knows
+no non-default rule. ``flow/stages/eco_route.tcl`` takes the rule off every
+net whose wires the repair keeps while the router runs, and puts it back
+before the database is written.
+
+eco-5: the rule off, the new cells' neighbours kept
+---------------------------------------------------
+
+With the rule handled, the same repair (113 cells, 219 nets) routed from 588
+violations after the first iteration to 21, 24, 13, 12 and then 8 M2 shorts
+from the seventh iteration to the twenty-second, 2 at the twenty-fourth, and
+then grew in the router's late iterations (62 at the 41st, 259 at the 49th,
+470 at the 57th) to end at 112, all between x 110 and 130 um and y 80 and
+92 um. A second attempt, which routed the 56 nets named there again, went
+1,066, 149, 125 and then 112 to the end, and the stage was stopped in its
+third. The same route cut at 30 iterations with a report every two
+iterations showed 12 violations after the fourth, eight of them M2 shorts,
+and each named a net of a new hold buffer, which the repair routes, and a
+net that it keeps (for example ``net9608`` and ``net4601``). The new cells
+sit under the M2 wires of nets that the router must keep, and their pins
+have no access that does not short those wires.
+
+eco-6: the nets over new cells routed again
+-------------------------------------------
+
+``flow/stages/eco_route.tcl`` now also routes every net with an M1 or M2
+wire, or a via out of M1 or M2, over a changed cell or within a site of it
+(271 nets over the 113 cells, 490 routed in all). The route, run outside the
+flow from the repair's database at 8 threads beside another route, went
+2,857, 118, 38, 2, 2 and 0 violations in six iterations (15.8 minutes in
+all), and its extraction read::
+
+    setup ss worst 4.1 total 0.0
+    hold ss worst 29.3 total 0.0
+    hold ff worst 8.6 total 0.0
+
+The repair and legalization (``flow/stages/eco.tcl``, 103 s) and the route
+(``flow/stages/eco_route.tcl``) are now stages of their own, so a change to
+the route reruns only the route.
 
 release: route-4 as the release
 -------------------------------
