@@ -194,7 +194,7 @@ after detailed routing. Overflow and DRC are not measured before routing.
      - not run
      - 508 at the stop
      - 113 cells added or resized
-   * - release
+   * - release-1
      - 2e0d9f6
      - route-4 finished without the routed repair, whole sign-off
      - -4.8
@@ -203,6 +203,42 @@ after detailed routing. Overflow and DRC are not measured before routing.
      - 0
      - 0
      - 38,645 cells before fill
+   * - eco-4
+     - 2e0d9f6
+     - one net routed again on route-4, clock rule kept or taken off
+     - not run
+     - not run
+     - not run
+     - not run
+     - 432 by 80% kept, 0 off
+     - experiment outside the flow
+   * - eco-5
+     - 2e0d9f6
+     - routed repair, clock rule off, stopped in its third attempt
+     - +5.6 (estimate)
+     - 0
+     - +10.0 (estimate)
+     - not measured
+     - 112 at the stop
+     - 113 cells added or resized
+   * - eco-6
+     - 2e0d9f6
+     - routed repair's route, nets over changed cells routed again
+     - +4.1
+     - 0
+     - +8.6
+     - not measured
+     - 0
+     - 38,757 cells before fill
+   * - release-2
+     - 2e0d9f6
+     - route-4 with the routed repair, whole sign-off: SIGNOFF PASS
+     - +4.1
+     - 0
+     - +8.6
+     - not measured
+     - 0
+     - 38,757, 59.99%
 
 Placed cells exclude the taps (3,169 up to route-2, 3,312 from place-5).
 Utilization counts cells, taps and macros over the core, 184.41 x 92.07 um up
@@ -889,8 +925,8 @@ The repair and legalization (``flow/stages/eco.tcl``, 103 s) and the route
 (``flow/stages/eco_route.tcl``) are now stages of their own, so a change to
 the route reruns only the route.
 
-release: route-4 as the release
--------------------------------
+release-1: route-4 without the routed repair
+--------------------------------------------
 
 The release run started ``make signoff`` at 18:05 from a clean checkout of
 005d1f0 at 8 threads. Synthesis to the global route took 21 minutes, the
@@ -912,3 +948,42 @@ all eight chains of 819 cells with no wrong bit, the four-state simulation
 passed (526 cycles, no unknown control output), and the target checks passed
 (SLVT 0.8%, no withdrawn macro). ``runs/signoff-route4.txt`` holds the
 sign-off's lines.
+
+release-2: route-4 with the routed repair
+-----------------------------------------
+
+The checkout of the release run was moved forward to c0fbd31 and the commits
+after it, which change only the routed repair (now two stages), the pending
+list, the record and documents; every stage up to the detailed route kept its
+inputs and was not rerun. ``make signoff`` ran the repair and legalization
+(103 s: 12 slew violations, one setup endpoint and 93 hold buffers, 113 cells
+added or resized), the repair's route (909 s: 490 nets, 0 violations after
+six iterations), the final database and the layout stream, and the whole
+sign-off::
+
+    setup ss worst 4.1 total 0.0
+    hold ss worst 29.3 total 0.0
+    hold ff worst 8.6 total 0.0
+    SIGNOFF FAIL gsb (not signed off): 26 passed; failed: slack, electrical; open: record
+
+slack and electrical failed only on their pending rows, under which nothing
+failed any more. With the pending list emptied, ``make record`` gave::
+
+    SIGNOFF PASS gsb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote ``runs/signoff.csv``, which was committed (58e4c2c). ``make
+signoff`` at that commit then gave::
+
+    SIGNOFF PASS gsb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 11.4 minutes, and the project's own checks passed on the final database:
+a pattern through all eight chains of 819 cells with no wrong bit, the
+four-state simulation (526 cycles, no unknown control output) and the target
+checks (SLVT 319 of 38,757 cells, 0.8%; no withdrawn macro), each also seen
+to fail on its bad input. The sign-off's worst figures: setup +4.1 ps at SS
+(``store_line[1]`` into a CAM entry gate's enable), +65.7 ps in shift; hold
++29.3 ps SS, +16.8 ps TT, +8.6 ps FF (a drain slot into ``l1w_addr``); worst
+slew 286.8 ps against 320 ps; port registers within 28.9 ps of the mean at SS;
+clock slew 36.5 ps; power 140.2 mW at TT; IR drop 2.25% (VDD) and 1.96% (VSS).
+``runs/signoff-release.txt`` holds the lines, ``runs/routed.png`` and
+``runs/units.png`` the final layout.

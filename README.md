@@ -8,85 +8,92 @@ on ASAP7 at 0.9 GHz (1111 ps) with 18 `fakeregfile_64x64` macros.
 
 ![units of the routed gsb: the 18 macros in two copies, the CAM in the centre, the load pipes under their north pins, the drain and fill pipe in the east strip](runs/units.png)
 
-The picture is of route-4 (`make final`, `6_final_units.png`). Cells whose
-names the flat synthesis kept are coloured by unit, and the rest take the unit
-of most of their neighbours, so unit borders are approximate.
+The picture is of the release database (route-4 with the routed repair,
+`make final`, `6_final_units.png`). Cells whose names the flat synthesis kept
+are coloured by unit, and the rest take the unit of most of their neighbours,
+so unit borders are approximate.
 
 ## Status
 
-The block is not signed off. The release run (route-4) started `make signoff`
-from a clean checkout of commit 005d1f0 and ran every stage through the
-detailed route and its extraction there. The checkout was then moved forward
-for the routed repair (3ea1e77) and for the final stage, the layout stream,
-the sign-off and `make views` (7f4988c, with `ROUTED_REPAIR=0`). The commits
-in between change only the routed repair, the final stage's choice of source,
-the pending list and documents, so the stages before them kept their inputs
-and were not rerun. Its whole sign-off run
-gave SIGNOFF FAIL with 25 checks passing, among them drc, lvs, gatesim, equiv,
-rtl, crossings, clocks, routing, power, ir, goals, bench, coverage and
-mutants. A second whole run on the same database, with the pending rows
-below in place, gave SIGNOFF OPEN with the same 25 checks passing and slack,
-electrical and record open. `signoff run --release` is not run to a pass,
-since nothing may be open for it. The first run's report lines are in
-`runs/signoff-route4.txt`.
+The block is signed off: a whole `signoff run signoff/gsb.toml` on the release
+database, from `make signoff`, gave SIGNOFF PASS with 29 checks passing (drc,
+lvs, gatesim, equiv, rtl, crossings, slack, electrical, clocks, routing,
+power, ir, goals, bench, coverage, mutants, record, lock and the rest),
+`signoff/pending` empty, and frozen, antenna, rebuilt, levels and faults not
+applicable (reasons in `runs/signoff-release.txt`). The project's own checks
+passed on the same database: a pattern through each of the eight scan chains
+with no wrong bit, the four-state simulation, and the target checks (SLVT
+0.8%, no withdrawn macro). `runs/signoff.csv` was written by
+`signoff run --record` from an earlier whole run of the same database, which
+passed with record not yet applicable.
 
-What is open:
+The release run started `make signoff` from a clean checkout of commit
+005d1f0 at 8 threads and built every stage through the detailed route and its
+extraction there (route-4). The checkout was then moved forward to the routed
+repair of commit c0fbd31 and to the commits after it, which change only the
+routed repair, the final stage's choice of source, the pending list, the
+record and documents, so no stage before the repair had new inputs or was
+rerun. The repair on the routed database (`flow/stages/eco.tcl`, then
+`flow/stages/eco_route.tcl`) mended 12 slew violations, one setup endpoint and
+93 hold endpoints, and its route reached 0 violations in six iterations (run
+eco-6). Two causes had kept it from converging before: the router, in a new
+session, counted the routed clock nets against their own non-default spacing
+rule (eco-4), and new cells sat under the M2 wires of nets that the router had
+to keep (eco-5). A second clean checkout of the final commit rebuilds the
+whole flow to check that it repeats (`runs/runs.rst`, release).
 
-- slack: setup -4.8 ps at SS on one endpoint (`drain_onehot[41]` into the mask
-  macro's read address) and hold -1.3 ps at FF on five endpoints (2.1 ps in
-  all).
-- electrical: 15 pins over the 320 ps slew limit at SS (worst 349 ps), 17 at
-  FF.
-- record: `runs/signoff.csv` is written only from a whole run that passes.
-- The repair on the routed database (`make eco`) would close all three by its
-  estimate (+5.6 ps setup, +10.0 ps hold, 12 slew violations mended), but its
-  detailed route does not converge (run eco-3). Spacing violations between the
-  CAM's gated clock nets and the rails on M1 and M2, which the route of route-4
-  itself did not show, stay through every attempt, and the cause is not found.
-  The release is therefore built from the unrepaired route with
-  `ROUTED_REPAIR=0`. This is one well-founded attempt at the routed repair of
-  the final flow (after eco-1 and eco-2 on route-3), so the class stays open.
-
-The estimate of the global route was brought close to the extraction (run
-rc-1), the store compare was launched one stage early (cts-3), the scan chains
-were ordered by clock leaf (cts-4), and every data port has a buffer beside
-its pin (place-6). Together they took the routed block from -32.0 ps setup
-and -30.3 ps hold (route-3) to -4.8 ps and -1.3 ps before any routed repair.
+From route-3 (setup -32.0 ps, hold -30.3 ps, 113 slew pins) the routed block
+came to setup -4.8 ps and hold -1.3 ps before the routed repair by a fitted
+estimate of wire RC (rc-1), the store compare launched one stage early
+(cts-3), scan chains ordered by clock leaf (cts-4) and a buffer beside every
+data port (place-6), and to +4.1 ps and +8.6 ps after it.
 
 ## Targets and measured results
 
 Figures come from the named run (`runs/runs.rst`). Sign-off figures are those
-of the release run's whole sign-off (route-4, commit 7f4988c, stages through the
-detailed route of 005d1f0).
+of the whole sign-off run of the release database (route-4 and the routed
+repair eco-6; commit 58e4c2c, stages through the detailed route of 005d1f0).
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 33 ps uncertainty | slack >= 0 at 1111 ps | -4.8 ps (1 endpoint), +66.7 ps in shift | sign-off, route-4 | open |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +19.4 ps SS, +9.6 ps TT, -1.3 ps FF (5 endpoints) | sign-off, route-4 | open |
-| port registers near the mean clock arrival | 5% (55.6 ps), 30 ps in the plan | 29.4 ps at SS, 17.6 ps at FF | sign-off, route-4 | met |
-| clock slew | 60 ps | 36.4 ps at TT | sign-off, route-4 | met |
-| slew and capacitance | Liberty limits | 15 pins over slew at SS (worst 349 ps), 0 over capacitance | sign-off, route-4 | open |
-| port buffers | a buffer at every data port | 0 ports without | sign-off, route-4 | met |
-| DRC and LVS | no marker beyond a stock block's | pass, 0 router violations | sign-off, route-4 | met |
-| port budgets (445, 500, 555 ps) | as locked | sdc and constrained pass | sign-off, route-4 | met as constraints, slack open |
-| load request to forwarded data | at most 6 cycles | 6 | bench `workload`, route-4 | met |
-| fill bus | exactly 2 cycles | 2 | bench `workload`, route-4 | met |
-| store rate, drain rate, load rate | 1.0, 0.5, 1.5 per cycle | 1.0, 0.5, 1.5 | bench `workload`, route-4 | met |
-| SLVT share | at most 32% of cells | 0.8% (318 of 38,645 cells) | grt of route-4 | met |
-| static IR drop | within 3% per rail | VDD 2.25% (15.8 mV), VSS 1.96% | sign-off, route-4 | met (macro power is an estimate) |
-| power at the workload | reported | 140.2 mW at TT, 116.9 mW of it in the macros | sign-off, route-4 | estimate |
-| withdrawn macro | zero instances | 0 | `make check-netlist`, route-4 | met |
-| outline at RTL freeze | 52%, die 2:1, die area 18,100 to 18,200 um2 | 52.15%, 190.62 x 95.31 um (ratio 2.000), 18,168 um2 | place-5, goals of route-4 | met |
-| size | about 33,000 cells, at most 66,000 | 33,038 synthesized, 30,669 logic cells, 38,645 placed and 3,312 taps | sign-off, route-4 | met |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% and 100%, 100% and 90% | sign-off, route-4 | met |
+| setup at SS, 5% OCV, 33 ps uncertainty | slack >= 0 at 1111 ps | +4.1 ps func (store_line into a CAM entry gate), +65.7 ps shift | sign-off, release | met |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +29.3 ps SS, +16.8 ps TT, +8.6 ps FF | sign-off, release | met |
+| port registers near the mean clock arrival | 5% (55.6 ps), 30 ps in the plan | 28.9 ps at SS, 17.2 ps at FF | sign-off, release | met |
+| clock slew | 60 ps | 36.5 ps at TT | sign-off, release | met |
+| slew and capacitance | Liberty limits | 0 pins over; worst slew 286.8 ps against 320 ps, worst load 18.4 fF against 23.0 fF | sign-off, release | met |
+| port buffers | a buffer at every data port | 0 ports without | sign-off, release | met |
+| DRC and LVS | no marker beyond a stock block's | pass, 0 router violations | sign-off, release | met |
+| port budgets (445, 500, 555 ps) | as locked | sdc and constrained pass, output setup +288 ps at SS | sign-off, release | met |
+| load request to forwarded data | at most 6 cycles | 6 | bench `workload`, release | met |
+| fill bus | exactly 2 cycles | 2 | bench `workload`, release | met |
+| store rate, drain rate, load rate | 1.0, 0.5, 1.5 per cycle | 1.0, 0.5, 1.5 | bench `workload`, release | met |
+| SLVT share | at most 32% of cells | 0.8% (319 of 38,757 cells) | routed repair of the release | met |
+| static IR drop | within 3% per rail | VDD 2.25% (15.8 mV), VSS 1.96% | sign-off, release | met (macro power is an estimate) |
+| power at the workload | reported | 140.2 mW at TT, 116.9 mW of it in the macros | sign-off, release | estimate |
+| withdrawn macro | zero instances | 0 | `make check-targets` on the release database | met |
+| outline at RTL freeze | 52%, die 2:1, die area 18,100 to 18,200 um2 | 52.15%, 190.62 x 95.31 um (ratio 2.000), 18,168 um2 | place-5, goals of the release | met |
+| size | about 33,000 cells, at most 66,000 | 33,038 synthesized, 30,669 logic cells, 38,757 placed and 3,312 taps | sign-off, release | met |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% and 100%, 100% and 90% | sign-off, release | met |
 | mutant survivors | a test for each | formal properties for 107 and 12, argument for 104 (`tb/survivors.rst`) | `make formal` in CI | met |
-| scan chains | eight, every flop | 8 x 819 flip-flops, a pattern through each | `make scan-shift` on the final database of route-4, 0 wrong bits | met |
+| scan chains | eight, every flop | 8 x 819 flip-flops, a pattern through each | `make scan-shift` on the release database | met |
 | protocol models | exhaustive within five minutes | three models pass (26 s, 180 s, 118 s) | `make model` | met |
-| sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL, 25 checks pass | route-4 | open |
+| sign-off | SIGNOFF PASS at every target | SIGNOFF PASS, 29 checks pass | release | met |
 
 The planned size of about 48,000 cells was corrected at RTL freeze to the
 measured one, about 33,000 cells at `LINE_ENTRIES` = 64, and the locked cell
 limit is twice that (66,000).
+
+What is left, all outside the sign-off's verdict:
+
+- Power and IR drop are estimates, because the `fakeregfile_64x64` macros have
+  only a typical timing view and the power that their Liberty states.
+- The margins are small: 4.1 ps of setup at SS on the store compare and
+  8.6 ps of hold at FF. Flat timing at a chip top can read hold inside a block
+  a few ps worse than the block's own views do, so the top should time the
+  block flat at FF.
+- The routed repair takes the clock nets' non-default rule off while its
+  router runs. New wires may then pass a clock net at the default spacing;
+  their coupling is in the extraction, and the deck checks default rules only.
 
 ## RTL freeze
 
@@ -113,11 +120,11 @@ command's lock, design and bench checks, the flow through placement with its
 own checks, `signoff run --early` on the placed database, and the four-state
 simulation. `make place` runs the flow through detailed placement, stage by
 stage, and `make model` runs the protocol models. `make route eco final gds`
-continues through detailed routing, the repair on the routed database and
-fill. `make signoff` runs every stage to the layout stream, the whole sign-off
+continues through detailed routing, the repair on the routed database (its
+repair and legalization, then its route) and fill. `make signoff` runs every stage to the layout stream, the whole sign-off
 and the project's own checks on the final database (scan shift through every
 chain, the four-state simulation and the target checks). `ROUTED_REPAIR=0`
-finishes the routed database without the repair, as the release run did.
+finishes the routed database without the repair (not the release).
 `make views` then writes the hand-off views under `build/gsb/views` (abstract,
 a timing model per corner, netlists with and without supply pins, SPEF per
 corner, SDC per mode and the GDS), each checked on read-back, and `make
