@@ -980,7 +980,8 @@ in 11.4 minutes, and the project's own checks passed on the final database:
 a pattern through all eight chains of 819 cells with no wrong bit, the
 four-state simulation (526 cycles, no unknown control output) and the target
 checks (SLVT 319 of 38,757 cells, 0.8%; no withdrawn macro), each also seen
-to fail on its bad input. The sign-off's worst figures: setup +4.1 ps at SS
+to fail on its bad input. ``make release`` (``signoff run --release``) then
+gave SIGNOFF PASS with the same 29 checks. The sign-off's worst figures: setup +4.1 ps at SS
 (``store_line[1]`` into a CAM entry gate's enable), +65.7 ps in shift; hold
 +29.3 ps SS, +16.8 ps TT, +8.6 ps FF (a drain slot into ``l1w_addr``); worst
 slew 286.8 ps against 320 ps; port registers within 28.9 ps of the mean at SS;

@@ -25,7 +25,9 @@ passed on the same database: a pattern through each of the eight scan chains
 with no wrong bit, the four-state simulation, and the target checks (SLVT
 0.8%, no withdrawn macro). `runs/signoff.csv` was written by
 `signoff run --record` from an earlier whole run of the same database, which
-passed with record not yet applicable.
+passed with record not yet applicable. `make release` (`signoff run
+--release`, the release bars with nothing open) then gave SIGNOFF PASS with
+the same 29 checks on the same database.
 
 The release run started `make signoff` from a clean checkout of commit
 005d1f0 at 8 threads and built every stage through the detailed route and its
