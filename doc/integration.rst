@@ -9,15 +9,15 @@ provide and what the hand-off views contain. The cycle-level behaviour is in
 the interface document (Gerbil-GSB interface), and the structure, floorplan and
 clocking in the specification (Gerbil-GSB specification).
 
-The block is not signed off. Every figure below names the run that made it.
-Figures marked route-4 come from the final database of the release run,
-route-4, after fill, and from its sign-off run, as ``make
-integration-figures`` printed them (``runs/integration-route4.txt``). The
-pin map, the supply pins, the IR drop and the power of route-4 equal those of
-route-3. Figures still marked route-3, the timing model tables among them, come
-from the final database of route-3. The models of route-4 were written and
-checked by ``make views`` (all 1,411 ports within 1 ps and 1% at every corner),
-and their figures are in the same file.
+The block is signed off on its release database, release-2, which is route-4
+with the repair run on the routed database. ``make signoff`` on it gave
+SIGNOFF PASS with 29 checks and an empty pending list, the project's own scan,
+four-state and target checks passed, and ``make release`` gave SIGNOFF PASS
+with the same 29 checks. Every figure below names the run that made it.
+Figures marked release-2 come from the final database of release-2 after fill,
+from the views that ``make views`` built on it and from its sign-off run, as
+``make integration-figures`` printed them (``runs/integration-release.txt``),
+and the netlist views' instance counts from the log of ``make views``.
 
 Obligations of the core
 -----------------------
@@ -60,7 +60,7 @@ Pins
 
 Every signal pin is a rectangle on the die edge, and the top reaches it from
 outside the outline. The pin map below is read back from the abstract
-(route-4). The positions along each edge are those of the specification's
+(release-2). The positions along each edge are those of the specification's
 floorplan, and the exact shapes are in ``gsb.lef``.
 
 .. list-table::
@@ -137,7 +137,7 @@ and the macros' clock pins hang on the register tree.
 
 The insertion delays below are measured by ``scripts/clock_report.tcl`` on the
 final database with its extracted parasitics, one corner per session, with the
-SDC's driving cell on the clock pins (route-4, the release run). Insertion is the latency from
+SDC's driving cell on the clock pins (release-2). Insertion is the latency from
 the clock pin to the clock pin of each register, the spread is the greatest
 less the least, and the port registers are those that a data port reaches
 through logic alone. The worst setup and hold skew is what OpenSTA reports
@@ -146,7 +146,7 @@ derates and uncertainty of the SDC. Those pins include the clock gates and the
 macros, which sit early in the tree, so the skew is far larger than the spread
 of the registers.
 
-.. list-table:: Clock insertion and skew (ps, route-4)
+.. list-table:: Clock insertion and skew (ps, release-2)
    :header-rows: 1
    :widths: 40 10 10 10 10 10 10
 
@@ -165,45 +165,45 @@ of the registers.
      - 174
      - 174
    * - mean insertion
-     - 303.0
-     - 222.8
-     - 177.6
+     - 304.0
+     - 223.5
+     - 178.2
      - 108.7
      - 79.2
-     - 63.2
+     - 63.1
    * - least, greatest insertion
-     - 258.5, 330.6
-     - 189.3, 244.1
-     - 150.4, 196.5
-     - 106.3, 129.3
+     - 260.5, 331.3
+     - 190.8, 244.6
+     - 151.5, 196.9
+     - 106.2, 129.3
      - 77.0, 94.0
-     - 61.0, 74.6
+     - 60.9, 74.6
    * - spread
-     - 72.1
-     - 54.8
-     - 46.1
-     - 23.0
+     - 70.8
+     - 53.8
+     - 45.4
+     - 23.1
      - 17.0
-     - 13.6
+     - 13.7
    * - port registers from the mean, at most
-     - 29.4
-     - 21.9
-     - 17.6
+     - 28.9
+     - 21.5
+     - 17.2
      - 20.6
      - 14.8
-     - 11.4
+     - 11.5
    * - worst setup skew
-     - 230.5
-     - 181.1
-     - 153.7
+     - 231.4
+     - 181.9
+     - 154.4
      - 92.6
      - 76.4
      - 67.6
    * - worst hold skew
-     - -159.2
-     - -122.9
-     - -102.6
-     - -48.5
+     - -158.8
+     - -122.7
+     - -102.5
+     - -48.6
      - -36.7
      - -29.9
 
@@ -370,7 +370,7 @@ supplies at its M7 pins. The drop in the top's grid down to those pins adds to
 it, so the chip budget must leave the top its share above the block's
 measured drop.
 
-.. list-table:: Static IR drop (route-4 sign-off, TT, 0.7 V)
+.. list-table:: Static IR drop (release-2 sign-off, TT, 0.7 V)
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -388,20 +388,22 @@ measured drop.
      - at ``u_array0.u_mask.u_macro``
 
 The power behind those figures is that of the sustained workload of the
-testbench in functional mode at TT (test ``workload``), 140.2 mW in all. The
-18 macros account for 116.9 mW of it, namely 89.9 mW that their typical
-Liberty view gives at the workload's activity and 27.0 mW from the 1.5 mW per
-macro that the requirements fix for IR analysis. The standard cells take
-23.3 mW. Leakage is 2.4 mW, and 2.3 mW of it is the macros'. The macro figures have no characterized
-source, so the power and the IR drop are estimates. The activity comes from a
-simulation without cell delays, which leaves out glitch power.
+testbench in functional mode at TT (test ``workload``), 140.2 mW in all in the
+release-2 sign-off. The 18 macros account for 116.9 mW of it, namely 89.9 mW
+that their typical Liberty view gives at the workload's activity and 27.0 mW
+from the 1.5 mW per macro that the requirements fix for IR analysis. The
+standard cells take 23.3 mW. Leakage is 2.4 mW, and 2.3 mW of it is the
+macros'. The macro figures have no characterized source, so the power and the
+IR drop are estimates. The activity comes from a simulation without cell
+delays, which leaves out glitch power.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views under ``build/gsb/views`` from the final
 database of ``make signoff`` (``6_final.odb`` and the files written with it).
-None of them is committed.
+The views of release-2 were built this way on its signed-off database, in
+about 7 minutes. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -440,10 +442,11 @@ a shape off M7 or its straps are not at the planned 10.8 um pitch, or if any of
 M1 to M7 is not obstructed over the whole outline or another layer is.
 
 ``gsb.v`` leaves out the fillers and taps, which have no Liberty view, and
-holds 40,131 instances (route-3). ``gsb_pg.v`` keeps them for LVS and holds
-252,494. Each is linked against the LEF views in a fresh session, and the
-stage stops if its instance or port count differs from the database or a
-supply pin of ``gsb_pg.v`` is off its own net.
+``gsb_pg.v`` keeps them for LVS. On release-2 they held 38,775 and 253,452
+instances (the stage's log). Each is
+linked against the LEF views in a fresh session, and the stage stops if its
+instance or port count differs from the database or a supply pin of
+``gsb_pg.v`` is off its own net.
 
 The kit has one set of extraction rules (``rcx_patterns.rules``) with a single
 process corner, so the three SPEF files are the same extraction under three
@@ -461,24 +464,25 @@ session that wrote it.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written by ``write_timing_model`` in a session that loads its
-own corner alone, because with several corners loaded the fast model would
-take the slow corner's delays. The session reads the final database, its SPEF
-and the functional SDC with the built tree and ``scan_en`` held low, so the
-model has no arcs from ``scan_en`` or to ``scan_out``. The SDC's input driving
-cell, output load and port delays are left out, since the model would
-otherwise count the first two into every arc and the top adds its own. The
-driving cell alone would add 31.7 ps (SS), 18.7 ps (TT) and 11.9 ps (FF) to a
-clock-to-output arc. The cell area is set to the outline, 18,168 um2, and the
-leakage to that of the flat block at the corner.
+Each model is written by ``write_timing_model`` in a session that loads its own
+corner alone, because with several corners loaded the fast model would take the
+slow corner's delays. The session reads the final database, its SPEF and the
+functional SDC with the built tree and ``scan_en`` held low, so the model has
+no arcs from ``scan_en`` or to ``scan_out``. The SDC's input driving cell,
+output load and port delays are left out, since the model would otherwise count
+the first two into every arc and the top adds its own. On release-2 the driving
+cell alone would add 33.5 ps (SS), 19.6 ps (TT) and 12.4 ps (FF) to a
+clock-to-output arc (``clk`` to ``fill_out_ctrl[0]``). The cell area is set to
+the outline, 18,168 um2, and the leakage to that of the flat block at the
+corner.
 
 The stage then reads the model back in a fresh ``sta`` session, times it as a
 top would (propagated clocks, no external load, zero port delays, no
 uncertainty) and compares every port with flat timing of the final database at
 the same corner without derates. It stops if the latest clock-to-output
 arrival of any output or the setup or hold of any input differs by more than
-1 ps and 1%. On route-3 all 1,411 timed ports agreed to within 0.1 ps at SS,
-TT and FF.
+1 ps and 1%. On release-2 the 1,411 timed ports were compared at SS, TT and FF,
+and none differed by more than that.
 
 Every arc counts from the block's ``clk`` or ``cfg_clk`` pin and contains the
 block's clock tree. The model carries each tree's least and greatest insertion
@@ -488,7 +492,7 @@ the edge), and a hold figure the time after the edge for which it must stay.
 Each value below is the worst port of its interface, and the port named is the
 worst one at SS.
 
-.. list-table:: Clock to output (ps, route-3)
+.. list-table:: Clock to output (ps, release-2)
    :header-rows: 1
    :widths: 22 28 16 16 16
 
@@ -498,32 +502,32 @@ worst one at SS.
      - TT
      - FF
    * - load responses
-     - ``ld0_rsp_data[20]``
-     - 409.8
-     - 298.5
-     - 233.9
+     - ``ld1_rsp_data[19]``
+     - 457.8
+     - 334.9
+     - 264.8
    * - store status
      - ``st_ready``
-     - 387.7
-     - 285.4
-     - 227.7
+     - 436.2
+     - 317.2
+     - 250.6
    * - L1 write
-     - ``l1w_be[7]``
-     - 549.8
-     - 409.9
-     - 329.0
+     - ``l1w_addr[32]``
+     - 545.6
+     - 399.6
+     - 315.4
    * - fill bus out
-     - ``fill_out_data[93]``
-     - 469.8
-     - 339.2
-     - 272.6
+     - ``fill_out_data[81]``
+     - 490.6
+     - 353.1
+     - 279.6
    * - ring out (``cfg_clk``)
      - ``cfg_out_data[14]``
-     - 185.7
-     - 133.8
-     - 104.3
+     - 207.4
+     - 148.3
+     - 114.4
 
-.. list-table:: Input setup and hold (ps, route-3)
+.. list-table:: Input setup and hold (ps, release-2)
    :header-rows: 1
    :widths: 22 28 8 8 8 9 9 8
 
@@ -537,70 +541,78 @@ worst one at SS.
      - hold FF
    * - store requests
      - ``st_req_valid``
-     - 96.4
-     - 45.9
-     - 20.4
-     - 147.2
-     - 122.3
-     - 110.4
+     - 52.4
+     - 17.9
+     - 0.0
+     - 175.8
+     - 142.0
+     - 120.8
    * - load requests
-     - ``ld1_req_addr[7]``
-     - -30.0
-     - -46.3
-     - -53.4
-     - 133.5
-     - 116.8
-     - 108.6
+     - ``ld1_req_addr[27]``
+     - -13.5
+     - -36.2
+     - -47.3
+     - 150.4
+     - 127.0
+     - 115.4
    * - commit and rollback
-     - ``ret_rollback_region[0]``
-     - -70.7
-     - -73.9
-     - -71.1
-     - 159.2
-     - 126.5
-     - 112.3
+     - ``ret_rollback_valid``
+     - -68.3
+     - -70.5
+     - -69.8
+     - 146.6
+     - 119.5
+     - 108.5
    * - ``l1w_ready``
      - ``l1w_ready``
-     - 225.3
-     - 145.6
-     - 101.1
-     - 145.4
-     - 109.8
+     - 194.2
+     - 126.9
      - 94.4
+     - 166.5
+     - 120.8
+     - 100.7
    * - fill bus in
-     - ``fill_in_data[87]``
-     - -5.0
-     - -24.0
-     - -33.8
-     - 233.7
-     - 169.4
-     - 136.0
+     - ``fill_in_ctrl[28]``
+     - -56.1
+     - -35.4
+     - -22.5
+     - 210.9
+     - 150.9
+     - 121.4
    * - ring in (``cfg_clk``)
-     - ``cfg_node_id[1]``
-     - 342.9
-     - 236.3
-     - 187.1
-     - 37.2
-     - 33.5
-     - 32.5
+     - ``cfg_in_register[1]``
+     - 324.8
+     - 232.3
+     - 182.8
+     - 37.8
+     - 30.4
+     - 28.2
+   * - ``scan_in``
+     - ``scan_in[7]`` (``cfg_clk``)
+     - 6.8
+     - -1.4
+     - -6.0
+     - 191.1
+     - 145.5
+     - 121.5
    * - ``rst_n``
      - ``rst_n``
-     - -74.3
-     - -74.3
-     - -72.6
-     - 123.0
-     - 107.4
-     - 99.7
+     - -80.9
+     - -79.7
+     - -77.5
+     - 134.9
+     - 115.2
+     - 105.7
    * - ``cfg_rst_n`` (``cfg_clk``)
      - ``cfg_rst_n``
-     - 20.7
-     - 5.7
-     - -1.4
-     - 22.2
-     - 22.8
-     - 24.7
+     - 23.2
+     - 8.2
+     - 1.4
+     - 23.4
+     - 21.2
+     - 22.1
 
-.. list-table:: Clock latency in the models (ps, route-3)
+.. list-table:: Clock latency in the models (ps, release-2)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -609,24 +621,24 @@ worst one at SS.
      - TT
      - FF
    * - ``clk`` mean register latency
-     - 272.6
-     - 205.6
-     - 167.5
+     - 271.7
+     - 204.8
+     - 166.5
    * - ``clk`` clock tree path, least and greatest
-     - 218.8, 389.8
-     - 164.9, 305.2
-     - 134.0, 256.6
+     - 224.4, 341.1
+     - 169.3, 259.1
+     - 137.8, 212.4
    * - ``cfg_clk`` mean register latency
-     - 91.1
-     - 68.3
-     - 55.7
+     - 91.3
+     - 68.6
+     - 55.9
    * - ``cfg_clk`` clock tree path, least and greatest
-     - 85.7, 113.3
-     - 64.1, 84.1
-     - 52.0, 67.6
+     - 86.1, 114.4
+     - 64.6, 85.1
+     - 52.4, 68.6
    * - leakage (mW), of which 2.320 from the macros
-     - 2.768
-     - 2.366
+     - 2.776
+     - 2.368
      - 2.346
 
 The latencies of the models are lower than those of the clock table above,
@@ -637,19 +649,20 @@ The models leave out the following, and a top must allow for it:
 - OCV derates. ``write_timing_model`` drops the SDC's derates, so the top
   applies its own to the block's arcs.
 - Early delays. A clock-to-output arc carries the late path only, so a hold
-  check at the top reads the block's outputs up to 20.3 ps (SS), 14.9 ps (TT)
-  and 11.8 ps (FF) later than flat timing does (``l1w_`` is the worst). Hold
-  from the block's outputs must be checked flat, or kept that far from zero.
+  check at the top reads the block's outputs up to 21.9 ps (SS), 15.5 ps (TT)
+  and 11.9 ps (FF) later than flat timing does on release-2 (``l1w_`` is the
+  worst). Hold from the block's outputs must be checked flat, or kept that far
+  from zero.
 - Reset bounds. The model times ``rst_n`` and ``cfg_rst_n`` against their
   clocks as synchronous inputs. The block's own bound of one period from the
   pin is in the SDC, and a top that drives the resets asynchronously applies
   it in place of those figures.
-- Macro corners. The fakeregfile macros have only a typical view. On route-3
-  no input's worst path ends at a macro and no output's starts at one, so no
-  arc of the models rests on the macro view. The stage marks such a pin as an
-  estimate in the Liberty file if one appears. The macros' leakage, 2.320 mW at
-  every corner, comes from the typical view and is an estimate, as the
-  Liberty comment says.
+- Macro corners. The fakeregfile macros have only a typical view. The stage
+  marks a pin as an estimate in the Liberty file if its worst path ends or
+  starts at a macro. On release-2 it found no such pin at SS, TT or FF (0
+  estimates at each corner), so no arc of the models rests on the macro view.
+  The macros' leakage, 2.320 mW at every corner, comes from the typical view
+  and is an estimate, as the Liberty comment says.
 
 Not checked
 -----------
@@ -657,11 +670,11 @@ Not checked
 - No top has read the views. Pin access through the obstructions, which cover
   the pins on their layers, and the V7 vias of a top grid onto the M7 supply
   pins have not been tried in a top-level route or ``pdngen`` run.
-- ``make views`` ran as a whole on route-4 (460 s), which was finished
-  without the repair on the routed database, and the block is not signed off
-  (setup -4.8 ps at SS, hold -1.3 ps at FF, 15 pins over the slew limit).
 - The layout view is copied from ``make gds`` without a check of its own.
-  DRC and LVS passed on route-4 in its sign-off run.
+  DRC and LVS passed in the release-2 sign-off run, with the DRC deck on 40 of
+  the die's 200 windows and LVS tracing the metal to the cells' pins without
+  device extraction, since the kit has no LVS deck
+  (``runs/signoff-release.txt``).
 - The three SPEF files carry one RC corner, so interconnect does not vary
   with the corner in any view.
 - The SDC read-back compares slacks without parasitics. The clock figures are
