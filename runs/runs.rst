@@ -988,3 +988,29 @@ slew 286.8 ps against 320 ps; port registers within 28.9 ps of the mean at SS;
 clock slew 36.5 ps; power 140.2 mW at TT; IR drop 2.25% (VDD) and 1.96% (VSS).
 ``runs/signoff-release.txt`` holds the lines, ``runs/routed.png`` and
 ``runs/units.png`` the final layout.
+
+.. list-table:: Sign-off of the routed block before and after the routed repair
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release-1 (no routed repair)
+     - release-2
+   * - setup at SS (ps)
+     - -4.8 (1 endpoint)
+     - +4.1
+   * - hold at FF (ps)
+     - -1.3 (5 endpoints)
+     - +8.6
+   * - pins over the slew limit at SS, TT, FF
+     - 15, 11, 17
+     - 0, 0, 0
+   * - worst slew at SS (ps, limit 320)
+     - 349
+     - 286.8
+   * - cells before fill
+     - 38,645
+     - 38,757
+   * - verdict
+     - SIGNOFF FAIL, then OPEN with pending rows
+     - SIGNOFF PASS, pending list empty
