@@ -239,6 +239,15 @@ after detailed routing. Overflow and DRC are not measured before routing.
      - not measured
      - 0
      - 38,757, 59.99%
+   * - rebuild-1
+     - 2e0d9f6
+     - whole flow from a clean clone of 58e4c2c, whole sign-off: SIGNOFF PASS
+     - +8.5
+     - 0
+     - +9.6
+     - not measured
+     - 0
+     - 38,764 cells before fill
 
 Placed cells exclude the taps (3,169 up to route-2, 3,312 from place-5).
 Utilization counts cells, taps and macros over the core, 184.41 x 92.07 um up
@@ -1014,3 +1023,30 @@ clock slew 36.5 ps; power 140.2 mW at TT; IR drop 2.25% (VDD) and 1.96% (VSS).
    * - verdict
      - SIGNOFF FAIL, then OPEN with pending rows
      - SIGNOFF PASS, pending list empty
+
+rebuild-1: the whole flow from a clean clone
+--------------------------------------------
+
+To see that the committed files rebuild a signed-off block, ``make signoff``
+ran in a fresh clone of 58e4c2c with an empty build folder at 8 threads, and
+took 121.5 minutes in all: synthesis 48 s, floorplan and scan 45 s, global
+placement 243 s, stitching, repair and detailed placement 93 s, the tree
+123 s, the global route 768 s, the detailed route 4,256 s (0 violations), the
+routed repair 87 s and its route 877 s (120 cells changed, 233 nets and 315
+over them routed again, 0 violations after five iterations), the final
+database 126 s and the stream 9 s. It gave::
+
+    setup ss worst 8.5 total 0.0
+    hold ff worst 9.6 total 0.0
+    SIGNOFF PASS gsb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with record passing against ``runs/signoff.csv``, and the own checks passed
+(eight chains with no wrong bit, four-state, SLVT 319 of 38,764 cells).
+``runs/signoff-rebuild.txt`` holds the lines.
+
+The rebuild is not bit for bit the release: synthesis, floorplan and
+placement gave identical files, but the detailed placement after the tree
+mirrored 12,941 cells where the release run's mirrored 12,942, and every later
+stage differs a little (setup +8.5 ps against +4.1 ps, hold +9.6 ps against
++8.6 ps, 120 cells changed by the routed repair against 113). The cause of
+that difference was not looked for; both databases pass the sign-off.

@@ -41,8 +41,12 @@ rerun. The repair on the routed database (`flow/stages/eco.tcl`, then
 eco-6). Two causes had kept it from converging before: the router, in a new
 session, counted the routed clock nets against their own non-default spacing
 rule (eco-4), and new cells sat under the M2 wires of nets that the router had
-to keep (eco-5). A second clean checkout of the final commit rebuilds the
-whole flow to check that it repeats (`runs/runs.rst`, release).
+to keep (eco-5). A second, fresh clone of commit 58e4c2c then ran `make
+signoff` with every stage rebuilt (run rebuild-1, 121.5 minutes at 8 threads)
+and also gave SIGNOFF PASS with 29 checks (setup +8.5 ps, hold +9.6 ps at FF).
+It is not bit for bit the release: the detailed placement after the tree
+mirrored one cell fewer, and the later stages differ a little
+(`runs/signoff-rebuild.txt`).
 
 From route-3 (setup -32.0 ps, hold -30.3 ps, 113 slew pins) the routed block
 came to setup -4.8 ps and hold -1.3 ps before the routed repair by a fitted
@@ -93,6 +97,9 @@ What is left, all outside the sign-off's verdict:
   8.6 ps of hold at FF. Flat timing at a chip top can read hold inside a block
   a few ps worse than the block's own views do, so the top should time the
   block flat at FF.
+- Two clean builds of the same commit are not identical from the clock tree
+  stage on (one cell mirrored differently after the tree); both pass the
+  sign-off, and the cause was not looked for.
 - The routed repair takes the clock nets' non-default rule off while its
   router runs. New wires may then pass a clock net at the default spacing;
   their coupling is in the extraction, and the deck checks default rules only.
