@@ -242,3 +242,4 @@ clean-flow:
 FORCE:
 
 include verify.mk
+include eco.mk

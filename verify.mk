@@ -2,7 +2,7 @@
 
 SIGNOFF := signoff run signoff/gsb.toml
 SIGNOFF_CORES ?= 6
-.PHONY: bench mutants coverage model formal test-formal fourstate test-fourstate scan-shift test-scan-shift check-targets test-targets ci ci-function ci-early signoff record release
+.PHONY: bench mutants coverage model formal test-formal fourstate test-fourstate scan-shift test-scan-shift check-targets test-targets ci ci-function ci-early signoff signoff-gsb record release
 
 bench:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -48,7 +48,11 @@ test-targets: $(TARGET_DB)
 	bash tests/targets_expect_failure.sh $(TARGET_DB) build/targets-cases
 
 # the whole sign-off: every stage to the layout stream, the command, then the own checks on the final layout
-signoff: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/6_final.gds
+# release 1.0 first, then ECO 1 on its final database
+signoff: signoff-gsb
+	$(MAKE) signoff-eco1
+
+signoff-gsb: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/6_final.gds
 	$(SIGNOFF) -j 12 --out build/signoff/gsb | tee build/signoff-gsb.log
 	$(MAKE) check-targets TARGET_DB=$(BLOCK_DIR)/6_final.odb
 	$(MAKE) scan-shift SCAN_DB=$(BLOCK_DIR)/6_final.odb
@@ -80,4 +84,4 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) place
 	$(MAKE) ci-early fourstate test-fourstate formal test-formal test-flow-checks scan-shift test-scan-shift check-targets \
-	  test-targets
+	  test-targets bench-eco1 formal-eco1 test-formal-eco1 test-frozen-except

@@ -366,10 +366,13 @@ its value. Other frames pass unchanged.
      - 0
      - loads replayed for the collision cause
 
-The counters are 32 bits and wrap. They count in the ``clk`` domain, and each
-replayed load adds one to the counter of its cause. A read returns a snapshot
-that the ring domain refreshes continuously. A write of any data clears the
-counter in the ``clk`` domain.
+The counters are 32 bits and saturate. They count in the ``clk`` domain, and
+each replayed load adds one to the counter of its cause, which makes up to two
+in a cycle with both pipes. An increment that would take a counter past
+0xFFFFFFFF leaves it at 0xFFFFFFFF until a write or a core reset clears it. A
+read returns a snapshot that the ring domain refreshes continuously. A write of
+any data clears the counter in the ``clk`` domain. In release 1.0 of the block
+the counters wrap.
 
 Transfers between the clocks run continuously as four-phase handshakes with
 held data, one carrying CTRL and pending clears to the core, one carrying the

@@ -18,7 +18,8 @@ The RTL is frozen. The files under ``rtl/`` last changed in commit 2e0d9f6,
 and the freeze was declared in the commit that fixed the outline at 52%
 utilization (see Floorplan). From here on a change to the function is made as
 an ECO on the routed database, with the RTL and the flow scripts of the frozen
-design left as they are.
+design left as they are. ECO 1 gives release 1.1, in which the replay counters
+saturate (see Configuration ring and crossings).
 
 Units
 -----
@@ -172,6 +173,11 @@ side's copy converges within one round trip. The request and acknowledge bits
 pass two-flop synchronizers (``gsb_sync``) and are listed as ``synchroniser``
 crossings, the held data as ``qualified`` behind them, and both reset pins as
 ``reset``.
+
+Each replay counter takes its next value from a 33-bit sum of the count and the
+replay bits of both pipes. A carry out of bit 31 loads all ones in place of the
+sum, and a clear or the core reset loads zero ahead of both. The handshakes
+and the bound R are the same as before the change.
 
 Resets
 ------
@@ -472,3 +478,8 @@ The self-checking testbench is written from the interface document, with a
 transaction model (``gsb_ref_pkg``) as its scoreboard. Its runs are given in
 ``design.json``. The workload run measures the throughput figures over the
 window that the interface document defines.
+
+For release 1.1 the model and the testbench are patched together with the RTL,
+and every counter bound that the testbench computes is limited to 0xFFFFFFFF.
+No run comes near that count, so the saturation itself is proved formally on
+the patched ``gsb_cfg_crossing`` (``tests/formal/counter_saturation.sby``).
