@@ -90,7 +90,18 @@ ECO1_EXCEPT := build/eco1_except.txt
 $(ECO1_EXCEPT): $(ECO1_DIR)/eco1_removed.txt signoff/gsb_eco1.toml
 	python3 scripts/frozen_except.py signoff/gsb_eco1.toml $(ECO1_DIR)/eco1_removed.txt > $@
 
-eco1: $(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.png $(ECO1_DIR)/6_final.gds $(ECO1_EXCEPT)
+# the area and layers that the ECO touched, for the integration notes
+$(ECO1_DIR)/reports/eco1_extent.txt: $(ECO1_DIR)/6_final.odb eco/eco1/extent.tcl
+	BUILD_DIR=$(ECO1_DIR) $(OPENROAD) eco/eco1/extent.tcl > $(ECO1_DIR)/logs/eco1_extent.log 2>&1 || \
+	  { tail -20 $(ECO1_DIR)/logs/eco1_extent.log; exit 1; }
+	grep -E '^(M[0-9]|[0-9]+ cells)' $(ECO1_DIR)/logs/eco1_extent.log | tee $@
+
+# the changed cells over the kept ones
+$(ECO1_DIR)/6_final_eco1.png: $(ECO1_DIR)/6_final.def $(ECO1_DIR)/5_eco_cells.txt eco/eco1/picture.py
+	$(PYTHON_EXE) eco/eco1/picture.py $(ECO1_DIR)/6_final.def $(ECO1_DIR)/5_eco_cells.txt $@
+
+eco1: $(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final_eco1.png $(ECO1_DIR)/6_final.png $(ECO1_DIR)/6_final.gds $(ECO1_EXCEPT) \
+  $(ECO1_DIR)/reports/eco1_extent.txt
 
 # hand-off views of the ECO's database, each corner's timing model in a session of its own
 ECO1_VIEWS := $(ECO1_DIR)/views

@@ -248,6 +248,42 @@ after detailed routing. Overflow and DRC are not measured before routing.
      - not measured
      - 0
      - 38,764 cells before fill
+   * - clean-1
+     - 2e0d9f6
+     - whole flow from a clean clone of c254b32 (release 1.0), whole sign-off: SIGNOFF PASS
+     - +3.9
+     - 0
+     - +8.6
+     - not measured
+     - 0
+     - 38,760 cells before fill
+   * - eco1-1
+     - ECO 1
+     - ECO patch on rebuild-1, incremental global route on the final database: stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RSZ-0074 at the first estimate
+   * - eco1-2
+     - ECO 1
+     - ECO patch and route on rebuild-1, guides of the changed nets alone: stopped
+     - not run
+     - not run
+     - not run
+     - not measured
+     - 0, 322 nets left unrouted
+     - 425 cells added, 326 removed
+   * - eco1-3
+     - ECO 1
+     - ECO patch, route, final and whole ECO sign-off on rebuild-1: record open
+     - +6.0
+     - 0
+     - +9.5
+     - not measured
+     - 0
+     - 357 cells added, 326 removed
 
 Placed cells exclude the taps (3,169 up to route-2, 3,312 from place-5).
 Utilization counts cells, taps and macros over the core, 184.41 x 92.07 um up
@@ -1050,3 +1086,109 @@ mirrored 12,941 cells where the release run's mirrored 12,942, and every later
 stage differs a little (setup +8.5 ps against +4.1 ps, hold +9.6 ps against
 +8.6 ps, 120 cells changed by the routed repair against 113). The cause of
 that difference was not looked for; both databases pass the sign-off.
+
+clean-1: release 1.0 from a clean clone
+---------------------------------------
+
+``make signoff`` ran in a fresh clone of c254b32 with an empty build folder at
+8 threads and took 122.7 minutes. The commit adds only the locked limits of
+the ECO configuration to db8982c, so every stage of release 1.0 had the inputs
+of that commit. The detailed route took 4,562 s and ended with 0 violations,
+and the routed repair took 85 s and 893 s. It gave::
+
+    setup/func/SS 0.003949 ns (at least 0), store_line[1]$_DFF_P_/QN to u_line_cam.g_entry[39].u_entry_gate.u_icg/ENA
+    hold/func/FF 0.008591 ns (at least 0), u_drain.g_slot[1].held_line[25]$_DFF_P_/QN to l1w_addr[31]$_SDFF_PP0_/D
+    SIGNOFF PASS gsb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with record passing against ``runs/signoff.csv`` and the own checks passing
+(eight chains with no wrong bit, four-state, SLVT 319 of 38,760 cells).
+``runs/signoff-clean-1.txt`` holds the lines.
+
+The three clean builds of the released flow on this machine do not agree.
+rebuild-1 gave +8.5 ps of setup and +9.6 ps of hold with 38,764 cells,
+clean-1 +3.9 ps and +8.6 ps with 38,760 cells, which is within 0.2 ps of
+release-2, and synthesis gave the same 33,038 cells in both. Every one of them
+passes the sign-off and the record check, whose tolerance on a slack is 2% of
+the period (22 ps). The cause of the spread was not looked for.
+
+eco1-1 to eco1-3: ECO 1 on the released database
+------------------------------------------------
+
+The ECO replaces the next-state logic of the 96 replay counter registers. The
+patched RTL is synthesized with the released script, and
+``eco/eco1/cone.tcl`` takes the fan-in cone of each counter's D pin in that
+netlist back to register outputs (425 cells over 107 leaf nets). On the released final
+database ``eco/eco1/patch.tcl`` walks the same D pins back and removes every
+cell whose loads are all counter D pins or removed cells (326 of 400), since
+the other 74 also feed the hold registers or the clear logic. The new cells
+are placed at the mean of their connections and legalized with every other
+cell locked. Repair runs with every kept cell and net under dont_touch, and
+only where a counter path misses.
+
+eco1-1 started the incremental global route on the final database, as the
+routed repair does on the routed one. The final database keeps no guides, so
+the first estimate stopped::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_cfg_crossing.ctrl_req_synced$_DFF_P_/QN' and net '_06524_' at grid (110865, 3705): found route to 1 pins, expected 4
+
+eco1-2 routed the whole design globally instead. Its route of the changed
+nets went 186, 7, 0, and then the stage stopped with "the design has unrouted
+nets". The 322 nets that the route stage takes up because their M1 or M2
+wires lie over a changed cell had lost their wires but had no guides: the
+global router leaves a net with wires alone, so ``write_guides`` had written
+only the 603 changed nets. The patch now writes its database first, then takes
+every wire off, routes the whole design globally and writes guides for every
+net.
+
+The same run showed that 71 of the 74 kept cells are inverters on the counter
+outputs, which the new cones repeated. A new cell that matches a kept cell of
+the same type on the same input nets is no longer added, and its output net is
+the kept cell's. That left 357 cells to add, 68 fewer.
+
+eco1-3 then ran the whole stage sequence on the database of rebuild-1. The
+route of 527 changed nets and 288 nets over changed cells went 2,362, 99, 52,
+0 in 14.0 minutes at 6 threads. The final stage read::
+
+    setup ss worst 6.0 total 0.0
+    hold ss worst 29.3 total 0.0
+    hold ff worst 9.5 total 0.0
+
+and the ECO's whole sign-off passed every check but record, which had no row
+for ``gsb_eco1`` yet::
+
+    PASS  frozen       7 of 7 items passed, 143 s
+    figures: cells_added=357 cells_removed=326 cells_resized=0 cells_moved=0 nets_rerouted=1132
+    SIGNOFF FAIL gsb_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - figure
+     - rebuild-1 (1.0)
+     - eco1-3 (1.1)
+     - note
+   * - setup at SS
+     - +8.5 ps
+     - +6.0 ps
+     - the same store compare path
+   * - hold at FF
+     - +9.6 ps
+     - +9.5 ps
+     - an L1 write port register
+   * - counter paths at SS (placement estimate)
+     - not measured
+     - +56.9 ps setup, +31.2 ps hold
+     - ``eco1_counters.rpt``
+   * - logic cells (size check)
+     - 30,669
+     - 30,687
+     -
+   * - sign-off
+     - SIGNOFF PASS, 29
+     - 29 passed, record open
+     -
+
+The removed cells are listed under ``except`` of the frozen table, written by
+``scripts/frozen_except.py --write``, and ``make eco1`` fails if the patch
+removed any other set.
