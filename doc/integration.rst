@@ -9,8 +9,13 @@ provide and what the hand-off views contain. The cycle-level behaviour is in
 the interface document (Gerbil-GSB interface), and the structure, floorplan and
 clocking in the specification (Gerbil-GSB specification).
 
-The block is signed off on its release database, release-2, which is route-4
-with the repair run on the routed database. ``make signoff`` on it gave
+Two releases of the block are signed off. Release 1.0 (commit db8982c) is the
+block as frozen, and release 1.1 is release 1.0 with ECO 1, which makes the
+replay counters saturate (see Release 1.1 below). The figures of these notes
+are those of release 1.0. They were measured on its first release database,
+release-2, which is route-4 with the repair run on the routed database. A
+clean rebuild of release 1.0 (run clean-1) came within 0.2 ps of its setup and
+hold slack and within 3 cells of its size. ``make signoff`` on release-2 gave
 SIGNOFF PASS with 29 checks and an empty pending list, the project's own scan,
 four-state and target checks passed, and ``make release`` gave SIGNOFF PASS
 with the same 29 checks. Every figure below names the run that made it.
@@ -396,6 +401,39 @@ standard cells take 23.3 mW. Leakage is 2.4 mW, and 2.3 mW of it is the
 macros'. The macro figures have no characterized source, so the power and the
 IR drop are estimates. The activity comes from a simulation without cell
 delays, which leaves out glitch power.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one function. The three replay counters (REPLAY_PORT,
+REPLAY_OLDER and REPLAY_COLLISION) saturate at 0xFFFFFFFF, where release 1.0
+wraps. Ports, CTRL, the crossing's handshakes and the bound R, the load latency
+and the throughput are unchanged (interface document, Configuration ring).
+
+ECO 1 makes the change on release 1.0's final database. It replaces the
+next-state logic of the 96 counter registers in ``u_cfg_crossing`` and keeps
+every other cell where it was. The figures below are from the sign-off of
+run @@RUN@@.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - release 1.1 against release 1.0
+   * - cells added, removed
+     - @@ADDED@@ added, @@REMOVED@@ removed, none moved or resized
+   * - area of the added cells
+     - @@AREA@@
+   * - nets rerouted
+     - @@NETS@@
+   * - layers of the changed nets' wires
+     - @@LAYERS@@
+   * - ports, pins, pin order, outline, clock tree
+     - unchanged (frozen check)
+
+The top must take these views of release 1.1 again: the netlists, the SPEF
+files and the GDS, which all change with the cells and wires above. @@VIEWS@@
 
 Hand-off views
 --------------

@@ -165,3 +165,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the patch routes about 530 changed nets and the 290 kept nets over its cells, and the router moves some
+# neighbours too: 1,130 and 1,132 nets in two builds
+[[goal]]
+figure = "nets_rerouted"
+max = 1200
