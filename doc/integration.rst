@@ -413,7 +413,8 @@ and the throughput are unchanged (interface document, Configuration ring).
 ECO 1 makes the change on release 1.0's final database. It replaces the
 next-state logic of the 96 counter registers in ``u_cfg_crossing`` and keeps
 every other cell where it was. The figures below are from the sign-off of
-run @@RUN@@.
+run eco1-4, ECO 1 on the clean rebuild clean-1 of release 1.0, and the view
+comparison from the views of both on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -422,18 +423,36 @@ run @@RUN@@.
    * - figure
      - release 1.1 against release 1.0
    * - cells added, removed
-     - @@ADDED@@ added, @@REMOVED@@ removed, none moved or resized
+     - 357 added, 326 removed, none moved or resized
    * - area of the added cells
-     - @@AREA@@
+     - 38.1 um2 of cells within x 79.4 to 112.4 um and y 2.7 to 20.8 um, south of the CAM under the configuration ring's pins
    * - nets rerouted
-     - @@NETS@@
+     - 1,130: the nets that the patch changed, the kept nets whose M1 or M2 wires lay over a changed cell, and neighbours that the router moved
    * - layers of the changed nets' wires
-     - @@LAYERS@@
+     - M2 to M7 on the changed nets (M2 763 um, M3 854 um, M4 455 um, M7 69 um, M5 and M6 under 7 um each)
    * - ports, pins, pin order, outline, clock tree
      - unchanged (frozen check)
 
-The top must take these views of release 1.1 again: the netlists, the SPEF
-files and the GDS, which all change with the cells and wires above. @@VIEWS@@
+``make eco1-views`` builds the views of release 1.1 from the ECO's final
+database with the same stages and checks as release 1.0's, and compares them
+with release 1.0's (``scripts/compare_views.py``). The abstract is the same
+file, and so are both SDC files. The top must take these views again:
+
+- the netlists (357 cells added and 326 removed, 96 counter D pins
+  reconnected), the SPEF files and the GDS;
+- the timing models. 205 of the 1,997 arcs at SS, 180 at TT and 175 at FF
+  move by more than 0.5 ps and 1%, by up to 57 ps at SS (the setup and hold
+  constraints of ``fill_in_ctrl[15]``). At SS 89 arcs move by more than
+  5 ps, and 81 of them, the largest among them, are on fill-bus inputs, whose
+  nets run from their port buffers in the west to the fill pipe in the east
+  strip along the south edge, through the region of the changed cells. The route takes up a kept net whose M1 or M2 wire lies
+  over a changed cell and routes it again, which changed these nets' delays.
+  Pin capacitances move by more than 1% in 160 pin and corner pairs
+  (``cfg_clk`` by +0.15 fF). The whole comparison is kept in
+  ``runs/eco1-views-eco1-4.txt``.
+
+The port budgets are met on release 1.1 as on release 1.0, since the sign-off
+checks them on the final database.
 
 Hand-off views
 --------------

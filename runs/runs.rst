@@ -284,6 +284,15 @@ after detailed routing. Overflow and DRC are not measured before routing.
      - not measured
      - 0
      - 357 cells added, 326 removed
+   * - eco1-4
+     - ECO 1
+     - ECO 1 on clean-1 by make signoff-eco1, whole ECO sign-off, record, views
+     - +3.4
+     - 0
+     - +8.6
+     - not measured
+     - 0
+     - 357 cells added, 326 removed
 
 Placed cells exclude the taps (3,169 up to route-2, 3,312 from place-5).
 Utilization counts cells, taps and macros over the core, 184.41 x 92.07 um up
@@ -1192,3 +1201,43 @@ for ``gsb_eco1`` yet::
 The removed cells are listed under ``except`` of the frozen table, written by
 ``scripts/frozen_except.py --write``, and ``make eco1`` fails if the patch
 removed any other set.
+
+eco1-4: ECO 1 on a clean build, record and views
+------------------------------------------------
+
+The checkout of clean-1 was moved forward to f8a7b4e, which adds only ECO 1,
+and ``make signoff-eco1`` built ECO 1 on clean-1's final database without
+rerunning any stage of release 1.0. The patch removed the same 326 cells as
+on rebuild-1 and added the same 357. The route of 527 changed nets and 292
+nets over changed cells went 2,314, 112, 56, 0 in 877 s at 8 threads, and the
+final stage read setup +3.4 ps at SS (release 1.0 on the same build: +3.9 ps)
+and hold +8.4 ps at FF. The whole ECO sign-off passed every check but record::
+
+    PASS  frozen       7 of 7 items passed, 170 s
+    figures: cells_added=357 cells_removed=326 cells_resized=0 cells_moved=0 nets_rerouted=1130
+    SIGNOFF FAIL gsb_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+``make record`` and ``make record-eco1`` then wrote ``runs/signoff.csv`` with
+both names from whole runs of the same two databases (SIGNOFF PASS, 28 and 29
+passed, record not applicable). While ``make record`` ran, a second make in
+the same checkout deleted a stage's hash file, and the record run remade
+synthesis before it was stopped. The new netlist was identical to the old one
+(compared byte for byte), so no later stage was out of date. Two makes must
+not run in one checkout at once.
+
+``make views eco1-views`` built and checked the views of both releases and
+compared them (``runs/eco1-views-eco1-4.txt``). The abstract and both SDC files
+are the same. The netlists differ by the patch. At SS 205 timing-model arcs of
+1,997 move by more than 0.5 ps and 1%, 89 of them by more than 5 ps, 81 of
+those on fill-bus inputs, and the largest is the setup constraint of
+``fill_in_ctrl[15]``, from -112.8 ps to -170.2 ps. Its net runs from its port
+buffer at x = 64.9 um to the fill pipe at x = 179.4 um along y = 17 to 19 um,
+through the changed region. It had an M1 or M2 wire over a changed cell, so the
+route took it up and routed it again, and its DEF route went from 167 lines to
+27.
+
+DRC windows. The sign-off's deck runs on 40 of the die's 200 windows in a
+draw. Release 1.0 on clean-1 passed the default draw and the draws with seeds
+1 to 3 (``--only drc --seed N``), which together cover 44.2% of the die
+(``scripts/drc_windows.py``, a window taken as the median extent of its clip's
+layers), so 55.8% of the die was not checked by the deck.
