@@ -17,8 +17,8 @@ borders are approximate. `runs/eco1.png` shows the cells that ECO 1 changed.
 
 | release | commit | change | built and signed off by | result |
 |---|---|---|---|---|
-| 1.0 | db8982c | the block as frozen at RTL 2e0d9f6 | clean-1, `make signoff` in a clean clone of c254b32 (db8982c with the ECO's locked limits added); clean-2 | SIGNOFF PASS, 29 checks |
-| 1.1 | @@ | ECO 1: the three replay counters saturate at 0xFFFFFFFF instead of wrapping | clean-2, `make signoff` in a clean clone of @@ | SIGNOFF PASS for `gsb` and `gsb_eco1` |
+| 1.0 | db8982c | the block as frozen at RTL 2e0d9f6 | clean-1, `make signoff` in a clean clone of c254b32, which adds only the ECO's locked limits to db8982c, and again in clean-2 | SIGNOFF PASS, 29 checks |
+| 1.1 | 9c9fd9f | ECO 1: the three replay counters saturate at 0xFFFFFFFF instead of wrapping | clean-2, `make signoff` in a clean clone of f8a7b4e, moved to 9c9fd9f before its first sign-off | SIGNOFF PASS for `gsb` and `gsb_eco1` |
 
 Release 1.1 is release 1.0 with ECO 1 made on its final database. The released
 design (`rtl/`, `constraints/`, the flow up to the final database and
@@ -31,16 +31,64 @@ goals on the frozen figures.
 
 ## Status
 
-@@
+Both releases are signed off. In clean-2 the whole sign-off of release 1.0
+(`signoff run signoff/gsb.toml`) gave SIGNOFF PASS with 29 checks, and that of
+release 1.1 (`signoff run signoff/gsb_eco1.toml`) SIGNOFF PASS with 30
+checks, frozen among them, with `signoff/pending` empty and record passing
+against `runs/signoff.csv` for both names (reasons for the checks that do not
+apply are in `runs/signoff-clean-2.txt`). The project's own checks passed on
+both final databases: a pattern through each of the eight scan chains with no
+wrong bit, the four-state simulation on each release's RTL, and the target
+checks (SLVT share, no withdrawn macro), each also seen to fail on its bad
+input. The saturation proof passed on the patched counters and failed on the
+released ones and on each of its mutants. `runs/signoff.csv` was written by
+`signoff run --record` from whole runs of clean-1 and of ECO 1 on clean-1
+(run eco1-4). The final DEF files of clean-2 are byte for byte those of clean-1
+and eco1-4, for both releases.
+
+The hand-off views of both releases were built, checked and compared on the
+build of clean-1 and eco1-4, the same layouts (`runs/eco1-views-eco1-4.txt`): the abstract and
+the SDC files of release 1.1 are those of release 1.0, and the netlists, the
+SPEF files, the GDS and the timing models change (integration notes, Release
+1.1).
 
 ## Targets and measured results
 
 Every figure comes from clean-2, the whole `make signoff` of a clean clone of
-@@ (`runs/signoff-clean-2.txt`), unless the source names another run.
+f8a7b4e (`runs/signoff-clean-2.txt`), unless the source names another run.
+Commit 9c9fd9f, to which the checkout was moved during the detailed route and
+before the first sign-off of that run, adds `runs/signoff.csv`, the goal on
+the rerouted nets, two ECO reports (the touched area and layers, a picture)
+and documents, and changes no stage's input, so every stage ran on the inputs
+of release 1.1. Release 1.0's figures in clean-2 are the same as in clean-1
+to the last digit.
 
 | target | required | release 1.0 | release 1.1 | source | state |
 |---|---|---|---|---|---|
-@@
+| setup at SS, 5% OCV, 33 ps uncertainty | slack >= 0 at 1111 ps | +3.9 ps func (store_line into a CAM entry gate), +65.8 ps shift | +3.4 ps func (the same path), +67.1 ps shift | sign-off | met |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +29.3, +16.9, +8.6 ps | +25.4, +16.9, +8.6 ps | sign-off | met |
+| port registers near the mean clock arrival | 5% (55.6 ps), 30 ps in the plan | 28.9 ps at SS, 17.2 ps at FF | 28.4 ps at SS, 17.0 ps at FF | sign-off | met |
+| clock slew | 60 ps | 36.5 ps at TT | 36.5 ps at TT | sign-off | met |
+| slew and capacitance | Liberty limits | 0 pins over; worst 288.1 ps against 320 ps, 18.2 fF against 23.0 fF | 0 pins over; worst 288.1 ps, 18.5 fF | sign-off | met |
+| port buffers | a buffer at every data port | 0 ports without | 0 ports without | sign-off | met |
+| DRC and LVS | no marker beyond a stock block's | pass, 0 router violations | pass, 0 router violations | sign-off (one DRC draw of 40 of 200 windows each) | met |
+| port budgets (445, 500, 555 ps) | as locked | sdc and constrained pass, output setup +288 ps at SS | sdc and constrained pass, output setup +287.7 ps at SS | sign-off | met |
+| load request to forwarded data | at most 6 cycles | 6 | 6 | bench `workload` | met |
+| fill bus | exactly 2 cycles | 2 | 2 | bench `workload` | met |
+| store rate, drain rate, load rate | 1.0, 0.5, 1.5 per cycle | 1.0, 0.5, 1.5 | 1.0, 0.5, 1.5 | bench `workload` | met |
+| replay counters | release 1.1: saturate at 0xFFFFFFFF | wrap (release 1.0's function) | saturate, proved for all three | `make formal-eco1` | met |
+| ECO 1 frozen | ports, pins, pin order, outline, clock tree, placement kept | not applicable | 0 changes; 357 cells added, 326 removed, none moved or resized, 1,130 nets rerouted | sign-off, frozen and goals | met |
+| SLVT share | at most 32% of cells | 0.8% (319 of 38,760 cells) | 0.8% (319 of 38,791 cells) | `make check-targets` | met |
+| static IR drop | within 3% per rail | VDD 2.25% (15.8 mV), VSS 1.96% | VDD 2.25% (15.8 mV), VSS 1.96% | sign-off | met (macro power is an estimate) |
+| power at the workload | reported | 140.2 mW at TT, 116.9 mW of it in the macros | 140.2 mW at TT, 116.9 mW of it in the macros | sign-off | estimate |
+| withdrawn macro | zero instances | 0 | 0 | `make check-targets` | met |
+| outline at RTL freeze | 52%, die 2:1, die area 18,100 to 18,200 um2 | 52.15%, 190.62 x 95.31 um (ratio 2.000), 18,168 um2 | the same outline | place-5, goals | met |
+| size | about 33,000 cells, at most 66,000 | 33,038 synthesized, 30,669 logic cells, 38,760 placed and 3,312 taps | 33,045 synthesized, 30,687 logic cells, 38,791 placed and 3,312 taps | sign-off | met |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% and 100%, 100% and 90% | pass, 98.5% and 98.0% (the three saturation branches are proved, not simulated), 100% and 90% | sign-off | met |
+| mutant survivors | a test for each | formal properties for 107 and 12, arguments for 104 and seed 11's 107 | the same, and the saturation proof for seed 1's mutant 2 (`tb/survivors.rst`) | `make formal`, `make formal-eco1` in CI | met for the default draws; 14 survivors of extra draws open |
+| scan chains | eight, every flop | 8 x 819 flip-flops, a pattern through each | the same | scan shift on each final database | met |
+| protocol models | exhaustive within five minutes | three models pass (26 s, 180 s, 118 s) | unchanged | `make model` | met |
+| sign-off | SIGNOFF PASS at every target | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | clean-2 | met |
 
 The planned size of about 48,000 cells was corrected at RTL freeze to the
 measured one, about 33,000 cells at `LINE_ENTRIES` = 64, and the locked cell
@@ -48,7 +96,34 @@ limit is twice that (66,000).
 
 What is left, all outside the sign-off's verdict:
 
-@@
+- Power and IR drop are estimates, because the `fakeregfile_64x64` macros have
+  only a typical timing view and the power that their Liberty states.
+- The margins are small: about 4 ps of setup at SS on the store compare and
+  8.6 ps of hold at FF in both releases. Flat timing at a chip top can read
+  hold inside a block a few ps worse than the block's own views do, so the top
+  should time the block flat at FF.
+- Clean builds of one commit do not always agree. clean-1 and clean-2 gave the
+  same figures, and rebuild-1 (a clean clone of 58e4c2c) gave +8.5 ps of
+  setup and 38,764 cells. All pass the sign-off; the cause was not looked for.
+- The DRC deck checks 40 of the die's 200 windows in a draw. Four draws on
+  release 1.0 (the default and seeds 1 to 3) covered 44.2% of the die, and
+  six draws on release 1.1 (the default and seeds 1 to 5, on the build of
+  eco1-4, whose final DEF is clean-2's) covered 50.3% of the die and 87.1% of
+  the box that holds the changed cells, all passing. The rest of the die was not checked by the deck.
+- No simulation reaches a saturated counter. The saturation is proved on
+  `gsb_cfg_crossing` alone, from a free start state, with the clear taken from
+  the crossing's own capture signals, so the ring-side path of a clear is
+  covered only by the testbench.
+- ECO 1's route takes up every kept net with an M1 or M2 wire over a changed
+  cell. It routed again fill-bus nets that cross the changed region, whose
+  timing-model arcs moved by up to 57 ps, and two clock nets, which kept their
+  non-default rule. Like the routed repair, the route takes that rule off the
+  other clock nets while it runs.
+- Extra mutant draws (seeds 1 to 6 of the ECO configuration) left 14
+  survivors in logic that both releases share. They are listed as open in
+  `tb/survivors.rst` and have no test yet.
+- The views handed off for release 1.0 were those of release-2, the first
+  release database; the integration notes give its figures.
 
 ## RTL freeze and ECOs
 
