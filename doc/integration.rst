@@ -414,7 +414,8 @@ ECO 1 makes the change on release 1.0's final database. It replaces the
 next-state logic of the 96 counter registers in ``u_cfg_crossing`` and keeps
 every other cell where it was. The figures below are from the sign-off of
 run eco1-4, ECO 1 on the clean rebuild clean-1 of release 1.0, and the view
-comparison from the views of both on the same build.
+comparison from the views of both on the same build. The final DEF files of
+both releases in the release run clean-2 are the same files.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,9 @@ input. The saturation proof passed on the patched counters and failed on the
 released ones and on each of its mutants. `runs/signoff.csv` was written by
 `signoff run --record` from whole runs of clean-1 and of ECO 1 on clean-1
 (run eco1-4). The final DEF files of clean-2 are byte for byte those of clean-1
-and eco1-4, for both releases.
+and eco1-4, for both releases. `make release` and `make release-eco1` (the
+release bars, with nothing open) then gave SIGNOFF PASS with 29 and 30 checks
+on clean-2's databases.
 
 The hand-off views of both releases were built, checked and compared on the
 build of clean-1 and eco1-4, the same layouts (`runs/eco1-views-eco1-4.txt`): the abstract and
@@ -107,8 +109,8 @@ What is left, all outside the sign-off's verdict:
   setup and 38,764 cells. All pass the sign-off; the cause was not looked for.
 - The DRC deck checks 40 of the die's 200 windows in a draw. Four draws on
   release 1.0 (the default and seeds 1 to 3) covered 44.2% of the die, and
-  six draws on release 1.1 (the default and seeds 1 to 5, on the build of
-  eco1-4, whose final DEF is clean-2's) covered 50.3% of the die and 87.1% of
+  seven draws on release 1.1 (the default and seeds 1 to 6, on the build of
+  eco1-4, whose final DEF is clean-2's) covered 52.0% of the die and 87.1% of
   the box that holds the changed cells, all passing. The rest of the die was not checked by the deck.
 - No simulation reaches a saturated counter. The saturation is proved on
   `gsb_cfg_crossing` alone, from a free start state, with the clear taken from
