@@ -16,8 +16,14 @@ ifeq ($(strip $(DESIGN_FILES)),)
 $(error no RTL files listed under "files" in $(DESIGN_JSON))
 endif
 
+# a derivative level runs the released stages with its own setup, constraints and stage hooks, which then join
+# every stage's inputs
+LEVEL ?= gsb
+export LEVEL
+LEVEL_FILES := $(if $(filter-out gsb,$(LEVEL)),$(sort $(wildcard flow/$(LEVEL)/*.tcl)) constraints/$(LEVEL).sdc)
+
 OPENROAD := openroad -no_init -exit
-LIBRARY := flow/lib/asap7.tcl flow/gsb/setup.tcl
+LIBRARY := flow/lib/asap7.tcl flow/gsb/setup.tcl $(LEVEL_FILES)
 SESSION := $(LIBRARY) flow/lib/session.tcl flow/lib/report.tcl flow/lib/checks.tcl constraints/gsb.sdc
 
 # a stage reruns only when the content of one of its inputs changes, because its hash file is rewritten only then
@@ -46,7 +52,7 @@ synth: $(BLOCK_DIR)/1_synth.v
 
 # floorplan, power grid and scan flops
 $(eval $(call stage_hash,floorplan,$(BLOCK_DIR)/1_synth.v $(SESSION) flow/stages/floorplan.tcl flow/gsb/floorplan.tcl \
-  flow/gsb/pdn.tcl))
+  flow/gsb/pdn.tcl $(LEVEL_FLOORPLAN_INPUTS)))
 $(BLOCK_DIR)/2_floorplan.odb: $(BLOCK_DIR)/hash/floorplan
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/stages/floorplan.tcl)
 floorplan: $(BLOCK_DIR)/2_floorplan.odb
@@ -241,5 +247,8 @@ clean-flow:
 
 FORCE:
 
+ifeq ($(LEVEL),gsb)
 include verify.mk
 include eco.mk
+include grade.mk
+endif

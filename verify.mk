@@ -2,7 +2,7 @@
 
 SIGNOFF := signoff run signoff/gsb.toml
 SIGNOFF_CORES ?= 6
-.PHONY: bench mutants coverage model formal test-formal fourstate test-fourstate scan-shift test-scan-shift check-targets test-targets ci ci-function ci-early signoff signoff-gsb record release
+.PHONY: signoff-released digests test-digests bench mutants coverage model formal test-formal fourstate test-fourstate scan-shift test-scan-shift check-targets test-targets ci ci-function ci-early signoff signoff-gsb record release
 
 bench:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -48,9 +48,30 @@ test-targets: $(TARGET_DB)
 	bash tests/targets_expect_failure.sh $(TARGET_DB) build/targets-cases
 
 # the whole sign-off: every stage to the layout stream, the command, then the own checks on the final layout
-# release 1.0 first, then ECO 1 on its final database
-signoff: signoff-gsb
+# release 1.0 first, then ECO 1 on its final database, with the 1.0 GHz grade built beside them, and the digest
+# of every stage's output
+signoff:
+	$(MAKE) -j2 signoff-released signoff-1g0
+	$(MAKE) digests
+
+signoff-released: signoff-gsb
 	$(MAKE) signoff-eco1
+
+# digests of each level's stage outputs with the machine and thread count, so that two builds compare stage by stage
+RELEASE_THREADS := $(or $(THREADS),8)
+digests:
+	@mkdir -p build/digests
+	scripts/stage_digests.sh $(BLOCK_DIR) $(RELEASE_THREADS) > build/digests/gsb.tsv
+	scripts/stage_digests.sh $(ECO1_DIR) $(RELEASE_THREADS) > build/digests/gsb_eco1.tsv
+	scripts/stage_digests.sh $(GRADE_DIR) 6 > build/digests/gsb_1g0.tsv
+
+# the comparison must fail on a build whose placed layout differs
+test-digests:
+	@if result=$$(python3 scripts/compare_digests.py runs/digests-clean-2-gsb.tsv tests/cases/digests/moved_cell.tsv); then \
+	  echo "FAIL moved_cell: the comparison passed"; exit 1; \
+	else \
+	  echo "PASS moved_cell: failed as expected ($$(echo "$$result" | tail -1))"; \
+	fi
 
 signoff-gsb: $(BLOCK_DIR)/6_final.odb $(BLOCK_DIR)/6_final.gds
 	$(SIGNOFF) -j 12 --out build/signoff/gsb | tee build/signoff-gsb.log
@@ -81,7 +102,8 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	@mkdir -p build
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-flow place-1g0
 	$(MAKE) place
 	$(MAKE) ci-early fourstate test-fourstate formal test-formal test-flow-checks scan-shift test-scan-shift check-targets \
-	  test-targets bench-eco1 formal-eco1 test-formal-eco1 test-frozen-except
+	  test-targets bench-eco1 formal-eco1 test-formal-eco1 test-frozen-except test-digests
+	$(MAKE) early-1g0 bench-1g0 check-floorplan-1g0 test-flow-checks-1g0

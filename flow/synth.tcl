@@ -1,5 +1,6 @@
 yosys -import
-source flow/gsb/setup.tcl
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "gsb"}]
+source flow/$level/setup.tcl
 
 set dont_use_args {}
 foreach pattern $dont_use_cells {

@@ -59,9 +59,22 @@ check utilization {
   close $handle
   set synthesized [dict get $floorplan_figures utilization_pct]
   set ratio [expr {double([$die dx]) / [$die dy]}]
-  result outline [expr {abs($synthesized - $target_utilization) <= 1.0 && abs($ratio - 2.0) <= 0.001}] \
-    [format "synthesized %.2f%% (target %.0f%%), die %.3f x %.3f um, ratio %.4f, core %.3f x %.3f um" \
-      $synthesized $target_utilization [um [$die dx]] [um [$die dy]] $ratio [um [$core dx]] [um [$core dy]]]
+  if {[info exists release_floorplan]} {
+    # a derivative keeps the die and core of release 1.0
+    set release_db [odb::dbDatabase_create]
+    odb::read_db $release_db $release_floorplan
+    set release_block [[$release_db getChip] getBlock]
+    set outline [lmap box [list $die $core [$release_block getDieArea] [$release_block getCoreArea]] {
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    result outline [expr {[lrange $outline 0 1] eq [lrange $outline 2 3]}] \
+      [format "die %.3f x %.3f um and core %.3f x %.3f um against release 1.0's %s, synthesized %.2f%%" \
+        [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] [lrange $outline 2 3] $synthesized]
+  } else {
+    result outline [expr {abs($synthesized - $target_utilization) <= 1.0 && abs($ratio - 2.0) <= 0.001}] \
+      [format "synthesized %.2f%% (target %.0f%%), die %.3f x %.3f um, ratio %.4f, core %.3f x %.3f um" \
+        $synthesized $target_utilization [um [$die dx]] [um [$die dy]] $ratio [um [$core dx]] [um [$core dy]]]
+  }
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -70,6 +83,31 @@ check utilization {
   set placed [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
   result utilization [expr {$placed <= $placed_utilization_limit}] \
     [format "placed %.2f%%, limit %.0f%%" $placed $placed_utilization_limit]
+}
+
+if {[info exists release_floorplan]} {
+  check release_pins {
+    # a derivative has exactly the pins of release 1.0, layer and shape
+    set release_db [odb::dbDatabase_create]
+    odb::read_db $release_db $release_floorplan
+    proc pin_shapes {block} {
+      set shapes {}
+      foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        foreach pin [$term getBPins] {
+          foreach box [$pin getBoxes] {
+            lappend shapes [list [$term getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+      return [lsort $shapes]
+    }
+    set expected [pin_shapes [[$release_db getChip] getBlock]]
+    set found [pin_shapes $block]
+    set differing [expr {[llength $expected] - [llength [lmap shape $found { expr {$shape in $expected ? $shape : [continue]} }]]}]
+    result release_pins [expr {$expected eq $found}] \
+      "[llength $found] pin shapes against release 1.0's [llength $expected], $differing of those not matched"
+  }
 }
 
 check macros {

@@ -52,5 +52,10 @@ expect_failure missing_lockup "FAIL chains" \
   floorplan_check "$block_dir/3_stitch.odb" $cases/missing_lockup.tcl missing_lockup
 expect_failure missing_scan_gate "FAIL chains" \
   floorplan_check "$block_dir/3_stitch.odb" $cases/missing_scan_gate.tcl missing_scan_gate
+# a derivative level keeps release 1.0's pins
+if [ "${LEVEL:-gsb}" != gsb ]; then
+  expect_failure moved_release_pin "FAIL release_pins" \
+    floorplan_check "$block_dir/3_stitch.odb" $cases/moved_pin.tcl moved_release_pin
+fi
 
 exit $status

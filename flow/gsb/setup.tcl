@@ -6,6 +6,11 @@ set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 source flow/lib/asap7.tcl
 
+# level files
+set sdc_file constraints/gsb.sdc
+set floorplan_script flow/gsb/floorplan.tcl
+set clock_script flow/gsb/clock.tcl
+
 # threshold voltages
 # synthesis maps to LVT only, and repair may add RVT and SLVT up to the SLVT limit
 set synthesis_vt L

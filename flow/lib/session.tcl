@@ -1,4 +1,6 @@
-source flow/gsb/setup.tcl
+# a derivative level has a setup of its own, which starts from the released one
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "gsb"}]
+source flow/$level/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/checks.tcl
 set_thread_count $thread_count
@@ -25,7 +27,10 @@ if {[llength $corners] > 1} {
 }
 
 # any warning while the SDC is read stops the run, so a constraint that matches nothing is never dropped silently
-proc read_constraints {{mode func} {path constraints/gsb.sdc}} {
+proc read_constraints {{mode func} {path ""}} {
+  if {$path eq ""} {
+    set path $::sdc_file
+  }
   set ::SIGNOFF_MODE $mode
   set ::scan_enable_free 1
   utl::teeStringBegin
@@ -65,6 +70,13 @@ proc repair_design_rules {args} {
   repair_design {*}$args
   unset_dont_use $slvt_cells
   apply_dont_use
+}
+
+# steps that a derivative level adds to a stage, by the names in its stage_hooks array
+proc run_hook {name} {
+  if {[info exists ::stage_hooks($name)]} {
+    uplevel #0 [list source $::stage_hooks($name)]
+  }
 }
 
 # constraint checks

@@ -8,7 +8,7 @@ set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 apply_dont_use
 
-source flow/gsb/clock.tcl
+source $clock_script
 
 # scan order by leaf
 # the stitch stage's chain file still describes the placed database, so the order after the tree has a file of its own
@@ -33,6 +33,7 @@ report_corner_slacks 4_cts_tree
 repair_timing -setup -repair_tns 100 -verbose
 set hold_margin_ps 10
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+run_hook cts
 detailed_placement
 optimize_mirroring
 check_placement -verbose

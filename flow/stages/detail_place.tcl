@@ -5,6 +5,7 @@ read_constraints func
 set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 apply_dont_use
+run_hook detail_place
 
 detailed_placement
 optimize_mirroring

@@ -51,6 +51,7 @@ set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 unset_dont_use $slvt_cells
 apply_dont_use
+run_hook eco
 
 report_corner_slacks 5_eco_repaired
 

@@ -5,6 +5,7 @@ source flow/lib/clocks.tcl
 read_db $build_dir/[expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_eco.odb"}]
 set ::clock_tree_built 1
 read_constraints func
+run_hook final
 
 # fill
 # each threshold voltage has its own implant, so each needs fillers of its flavour

@@ -5,7 +5,7 @@ link_design $design_name
 read_constraints func
 check_constraints
 
-source flow/gsb/floorplan.tcl
+source $floorplan_script
 source flow/gsb/pdn.tcl
 check_macro_legality
 check_supply_connections

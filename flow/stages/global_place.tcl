@@ -6,6 +6,7 @@ set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 apply_dont_use
 
+run_hook global_place
 global_placement -density $place_density -timing_driven -routability_driven
 
 estimate_parasitics -placement

@@ -26,6 +26,7 @@ repair_design_rules -slew_margin $design_rule_margin_pct -cap_margin $design_rul
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+run_hook global_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_grt_congestion_repaired.rpt

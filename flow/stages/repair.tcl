@@ -49,6 +49,7 @@ repair_timing -setup -repair_tns 100 -verbose
 
 # gate cloning in setup repair can leave slews over the limit, so the design rules are repaired again
 repair_design_rules
+run_hook repair
 
 global_connect
 report_stage 3_repair

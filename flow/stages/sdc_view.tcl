@@ -9,14 +9,14 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 set ::scan_enable_free 0
 utl::teeStringBegin
-set failed [catch {source constraints/gsb.sdc} message]
+set failed [catch {source $sdc_file} message]
 set log [utl::teeStringEnd]
 if {$failed} {
-  error "constraints/gsb.sdc: $message"
+  error "$sdc_file: $message"
 }
 set warnings [regexp -all -inline -line {^\[WARNING (STA|ORD|ODB)-\d+\].*$} $log]
 if {[llength $warnings]} {
-  error "constraints/gsb.sdc gave [llength $warnings] warnings in mode $mode:\n[join $warnings \n]"
+  error "$sdc_file gave [llength $warnings] warnings in mode $mode:\n[join $warnings \n]"
 }
 
 set constraints $build_dir/views/${design_name}_$mode.sdc

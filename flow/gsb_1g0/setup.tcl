@@ -1,0 +1,12 @@
+source flow/gsb/setup.tcl
+
+# the 1.0 GHz grade of release 1.1
+set sdc_file constraints/gsb_1g0.sdc
+set floorplan_script flow/gsb_1g0/floorplan.tcl
+set synthesis_clock_ps 1000
+
+# the grade drops into the top in place of release 1.0, so its outline, macros and pins come from that floorplan
+set release_floorplan build/gsb/2_floorplan.odb
+
+# the grade is built beside release 1.0, so it has a thread count of its own, pinned so that its results repeat
+set thread_count 6
