@@ -20,7 +20,9 @@ endif
 # every stage's inputs
 LEVEL ?= gsb
 export LEVEL
-LEVEL_FILES := $(if $(filter-out gsb,$(LEVEL)),$(sort $(wildcard flow/$(LEVEL)/*.tcl)) constraints/$(LEVEL).sdc)
+LEVEL_FILES := $(if $(filter-out gsb,$(LEVEL)),flow/$(LEVEL)/setup.tcl constraints/$(LEVEL).sdc)
+# a hook file of a derivative level is an input of its own stage alone
+level_hook = $(if $(filter-out gsb,$(LEVEL)),$(wildcard flow/$(LEVEL)/$(1).tcl))
 
 OPENROAD := openroad -no_init -exit
 LIBRARY := flow/lib/asap7.tcl flow/gsb/setup.tcl $(LEVEL_FILES)
@@ -52,7 +54,7 @@ synth: $(BLOCK_DIR)/1_synth.v
 
 # floorplan, power grid and scan flops
 $(eval $(call stage_hash,floorplan,$(BLOCK_DIR)/1_synth.v $(SESSION) flow/stages/floorplan.tcl flow/gsb/floorplan.tcl \
-  flow/gsb/pdn.tcl $(LEVEL_FLOORPLAN_INPUTS)))
+  flow/gsb/pdn.tcl $(call level_hook,floorplan) $(LEVEL_FLOORPLAN_INPUTS)))
 $(BLOCK_DIR)/2_floorplan.odb: $(BLOCK_DIR)/hash/floorplan
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/stages/floorplan.tcl)
 floorplan: $(BLOCK_DIR)/2_floorplan.odb
@@ -63,7 +65,7 @@ $(BLOCK_DIR)/2_scan.odb: $(BLOCK_DIR)/hash/scan
 scan: $(BLOCK_DIR)/2_scan.odb
 
 # placement
-$(eval $(call stage_hash,global_place,$(BLOCK_DIR)/2_scan.odb $(SESSION) flow/stages/global_place.tcl))
+$(eval $(call stage_hash,global_place,$(BLOCK_DIR)/2_scan.odb $(SESSION) flow/stages/global_place.tcl $(call level_hook,global_place)))
 $(BLOCK_DIR)/3_gpl.odb: $(BLOCK_DIR)/hash/global_place
 	$(call run_stage,3_gpl,$(OPENROAD) flow/stages/global_place.tcl)
 global_place: $(BLOCK_DIR)/3_gpl.odb
@@ -73,12 +75,12 @@ $(BLOCK_DIR)/3_stitch.odb: $(BLOCK_DIR)/hash/stitch
 	$(call run_stage,3_stitch,$(OPENROAD) flow/stages/stitch.tcl)
 stitch: $(BLOCK_DIR)/3_stitch.odb
 
-$(eval $(call stage_hash,repair,$(BLOCK_DIR)/3_stitch.odb $(SESSION) flow/stages/repair.tcl))
+$(eval $(call stage_hash,repair,$(BLOCK_DIR)/3_stitch.odb $(SESSION) flow/stages/repair.tcl $(call level_hook,repair)))
 $(BLOCK_DIR)/3_repair.odb: $(BLOCK_DIR)/hash/repair
 	$(call run_stage,3_repair,$(OPENROAD) flow/stages/repair.tcl)
 repair: $(BLOCK_DIR)/3_repair.odb
 
-$(eval $(call stage_hash,place,$(BLOCK_DIR)/3_repair.odb $(SESSION) flow/stages/detail_place.tcl))
+$(eval $(call stage_hash,place,$(BLOCK_DIR)/3_repair.odb $(SESSION) flow/stages/detail_place.tcl $(call level_hook,detail_place)))
 $(BLOCK_DIR)/3_place.odb: $(BLOCK_DIR)/hash/place
 	$(call run_stage,3_place,$(OPENROAD) flow/stages/detail_place.tcl)
 place: $(BLOCK_DIR)/3_place.odb image $(BLOCK_DIR)/reports/m6_columns.txt
@@ -96,14 +98,14 @@ $(BLOCK_DIR)/reports/m6_columns.txt: $(BLOCK_DIR)/hash/place scripts/m6_columns.
 # stages from the tree on repair hold, so their sessions load the fast corner beside the slow one
 HOLD_CORNERS := ss ff
 $(eval $(call stage_hash,cts,$(BLOCK_DIR)/3_place.odb $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl flow/gsb/clock.tcl \
-  flow/stages/cts.tcl))
+  flow/stages/cts.tcl $(call level_hook,cts)))
 $(BLOCK_DIR)/4_cts.odb: $(BLOCK_DIR)/hash/cts
 	$(call run_stage,4_cts,CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/stages/cts.tcl)
 cts: $(BLOCK_DIR)/4_cts.odb
 
 # routing
 $(eval $(call stage_hash,global_route,$(BLOCK_DIR)/4_cts.odb $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl \
-  flow/stages/global_route.tcl))
+  flow/stages/global_route.tcl $(call level_hook,global_route)))
 $(BLOCK_DIR)/5_grt.odb: $(BLOCK_DIR)/hash/global_route
 	$(call run_stage,5_grt,CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/stages/global_route.tcl)
 	@grep -A14 'Final congestion report' $(BLOCK_DIR)/logs/5_grt.log > $(BLOCK_DIR)/reports/5_grt_congestion.txt
@@ -111,7 +113,7 @@ $(BLOCK_DIR)/5_grt.odb: $(BLOCK_DIR)/hash/global_route
 	  $(OPENROAD) scripts/m6_columns.tcl > $(BLOCK_DIR)/logs/m6_columns_grt.log 2>&1
 global_route: $(BLOCK_DIR)/5_grt.odb
 
-$(eval $(call stage_hash,route,$(BLOCK_DIR)/5_grt.odb $(SESSION) flow/stages/route.tcl))
+$(eval $(call stage_hash,route,$(BLOCK_DIR)/5_grt.odb $(SESSION) flow/stages/route.tcl $(call level_hook,route)))
 $(BLOCK_DIR)/5_route.odb: $(BLOCK_DIR)/hash/route
 	$(call run_stage,5_route,$(OPENROAD) flow/stages/route.tcl)
 route: $(BLOCK_DIR)/5_route.odb
@@ -122,13 +124,13 @@ $(BLOCK_DIR)/5_route.spef: $(BLOCK_DIR)/hash/route_spef
 	$(call run_stage,5_route_spef,$(OPENROAD) flow/stages/route_spef.tcl)
 
 $(eval $(call stage_hash,eco,$(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route.spef $(SESSION) flow/lib/scan.tcl \
-  flow/lib/clocks.tcl flow/stages/eco.tcl))
+  flow/lib/clocks.tcl flow/stages/eco.tcl $(call level_hook,eco)))
 $(BLOCK_DIR)/5_eco_place.odb: $(BLOCK_DIR)/hash/eco
 	$(call run_stage,5_eco_place,CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/stages/eco.tcl)
 $(BLOCK_DIR)/5_eco.guide $(BLOCK_DIR)/5_eco_nets.txt $(BLOCK_DIR)/5_eco_cells.txt: $(BLOCK_DIR)/5_eco_place.odb
 
 $(eval $(call stage_hash,eco_route,$(BLOCK_DIR)/5_eco_place.odb $(BLOCK_DIR)/5_eco.guide $(BLOCK_DIR)/5_eco_nets.txt \
-  $(BLOCK_DIR)/5_eco_cells.txt $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl flow/stages/eco_route.tcl))
+  $(BLOCK_DIR)/5_eco_cells.txt $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl flow/stages/eco_route.tcl $(call level_hook,eco_route)))
 $(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/hash/eco_route
 	$(call run_stage,5_eco,CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/stages/eco_route.tcl)
 eco: $(BLOCK_DIR)/5_eco.odb
@@ -138,7 +140,7 @@ eco: $(BLOCK_DIR)/5_eco.odb
 ROUTED_REPAIR ?= 1
 FINAL_SOURCE := $(if $(filter 1,$(ROUTED_REPAIR)),5_eco.odb,5_route.odb)
 $(eval $(call stage_hash,final,$(BLOCK_DIR)/$(FINAL_SOURCE) $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl \
-  flow/stages/final.tcl))
+  flow/stages/final.tcl $(call level_hook,final)))
 $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/hash/final
 	$(call run_stage,6_final,CORNERS="$(HOLD_CORNERS)" FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/stages/final.tcl)
 $(BLOCK_DIR)/6_final.def $(BLOCK_DIR)/6_final.v $(BLOCK_DIR)/6_final.spef: $(BLOCK_DIR)/6_final.odb

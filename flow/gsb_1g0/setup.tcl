@@ -10,3 +10,11 @@ set release_floorplan build/gsb/2_floorplan.odb
 
 # the grade is built beside release 1.0, so it has a thread count of its own, pinned so that its results repeat
 set thread_count 6
+
+# stage hooks
+# a file of this folder named after a stage runs inside that stage, where flow/stages calls run_hook
+foreach stage {global_place repair detail_place cts global_route route eco final} {
+  if {[file exists flow/gsb_1g0/$stage.tcl]} {
+    set stage_hooks($stage) flow/gsb_1g0/$stage.tcl
+  }
+}
