@@ -7,7 +7,7 @@ out=$(cd "${2:-build/formal}" && pwd)
 shift $(( $# < 2 ? $# : 2 ))
 properties=("$@")
 if [ ${#properties[@]} -eq 0 ]; then
-  properties=(crossing_hold read_enable)
+  properties=(crossing_hold read_enable cam_state drain_wait replay_count)
 fi
 
 status=0
