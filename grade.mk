@@ -30,7 +30,7 @@ final-1g0: $(GRADE_SRC)/applied $(BLOCK_DIR)/2_floorplan.odb
 
 views-1g0: final-1g0 views
 	$(GRADE_MAKE) views
-	python3 scripts/compare_views.py $(VIEW_DIR) $(GRADE_DIR)/views | tee $(GRADE_DIR)/views/changes.txt
+	python3 scripts/compare_views.py --new-constraints $(VIEW_DIR) $(GRADE_DIR)/views | tee $(GRADE_DIR)/views/changes.txt
 
 # function checks and the early sign-off of the placed grade, for CI
 bench-1g0: $(GRADE_SRC)/applied

@@ -412,6 +412,78 @@ cells first planned, and 64 is the largest size that the architects accept, so
 ``LINE_ENTRIES`` stays at 64 and the planned size was corrected to the measured
 33,000 cells at RTL freeze. The clock trees and hold repair add to the count.
 
+The 1.0 GHz grade
+-----------------
+
+``gsb_1g0`` is the function of release 1.1 (saturating replay counters) with
+``clk`` at 1000 ps, for a chip top that takes it in place of release 1.0. It
+keeps release 1.0's outline, pins and pin order, its 18 macros and every
+latency and rate in cycles, so the top changes only its clock, its port
+budgets and its supply figures. ``cfg_clk`` (20 ns) and scan shift (10 ns on
+eight chains) are unchanged. The grade is a level of its own, with the
+configuration ``signoff/gsb_1g0.toml``, its own constraints
+(``constraints/gsb_1g0.sdc``) and its own build folder, and it is built by the
+released stages with the setup of ``flow/gsb_1g0``.
+
+Every ``clk`` port budget keeps its share of the period. Each is release 1.0's
+budget scaled by 1000/1111 and rounded to 5 ps, which leaves the budget within
+0.5 ps of the exact share. A slow-corner path then has 967 ps after the setup
+uncertainty, less the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - path
+     - release 1.0
+     - grade
+     - left inside the grade
+   * - store and load requests to input registers
+     - 445 ps
+     - 400 ps
+     - 567 ps
+   * - ``ret_`` and ``rst_n`` inputs
+     - 500 ps
+     - 450 ps
+     - 517 ps
+   * - response registers to ``ldP_rsp_``, ``st_ready`` and ``st_overflow``
+     - 500 ps
+     - 450 ps
+     - 517 ps
+   * - beat register to ``l1w_`` pins, ``l1w_ready`` in
+     - 445 ps
+     - 400 ps
+     - 567 ps
+   * - fill bus in and out
+     - 555 ps
+     - 500 ps
+     - 467 ps
+   * - scan ports in functional mode
+     - 500 ps
+     - 450 ps
+     - 517 ps
+   * - L3 macro read to word-select register
+     - 240 ps in the derated macro
+     - 240 ps
+     - about 727 ps for wire and the eight-way AND-OR
+
+The budgets of the shift mode and of the ``cfg_`` ports belong to clocks that
+do not change and stay as they are. The bounds that the constraints put on
+the crossings, the lockup latch and ``rst_n`` are one ``clk`` period, so they
+become 1000 ps.
+
+The macros have no characterized power, so the IR budget takes each at 1.5 mW
+at 0.9 GHz scaled with the clock, 1.67 mW at 1.0 GHz. The limit stays 3% per
+rail. Power at the workload is reported at 1.0 GHz.
+
+The outline, the macro places and the pins are read from release 1.0's
+floorplan database, not derived from the grade's own area, so the abstract is
+the same. The grade's synthesis at 1000 ps gives 33,045 cells with 4,641.7 um2
+of standard cells, against release 1.0's 33,038 cells and 4,626.6 um2, so its
+floorplan reads 52.81% of the core where release 1.0's reads 52.72% (cells,
+taps and macros, run trial-1g0-1). Its repairs may use up to 32% SLVT cells. The grade's stages run at 6 threads beside
+release 1.0's build at 8, each pinned so that its results repeat.
+
 Protocol models
 ---------------
 

@@ -225,16 +225,20 @@ def compare_file(item, old_dir, new_dir, name, must_match=False):
     report("SAME" if old == new else "CHANGED", item, must_match and old != new)
 
 
-if len(sys.argv) != 3:
-    sys.exit("usage: compare_views.py OLD_DIR NEW_DIR")
-old_dir, new_dir = Path(sys.argv[1]), Path(sys.argv[2])
+folders = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
+options = [arg for arg in sys.argv[1:] if arg.startswith("--")]
+if len(folders) != 2 or set(options) - {"--new-constraints"}:
+    sys.exit("usage: compare_views.py [--new-constraints] OLD_DIR NEW_DIR")
+old_dir, new_dir = Path(folders[0]), Path(folders[1])
 checks = [("abstract", compare_abstract, ())]
 checks += [(f"timing_model {corner}", compare_models, (corner,)) for corner in CORNERS]
 checks += [("netlist", compare_netlists, ()), ("netlist_pg", compare_file, ("gsb_pg.v",))]
 checks += [(f"spef {corner}", compare_file, (f"gsb_{corner}.spef",)) for corner in CORNERS]
 
-# the ECO leaves the constraints alone, so any change in them is an error
-checks += [(f"sdc {mode}", compare_file, (f"gsb_{mode}.sdc", True)) for mode in ("func", "shift")]
+# an ECO leaves the constraints alone, so any change in them is an error, while a grade of another period has
+# constraints of its own and must keep only the abstract
+fixed_constraints = "--new-constraints" not in options
+checks += [(f"sdc {mode}", compare_file, (f"gsb_{mode}.sdc", fixed_constraints)) for mode in ("func", "shift")]
 checks += [("gds", compare_file, ("gsb.gds",))]
 for item, check, args in checks:
     try:
