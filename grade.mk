@@ -6,7 +6,7 @@ GRADE_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard flow/gsb_1g0/*.patch))
 GRADE_SIGNOFF := signoff run signoff/gsb_1g0.toml
 GRADE_MAKE := $(MAKE) --no-print-directory LEVEL=gsb_1g0 BLOCK_DIR=$(GRADE_DIR) DESIGN_JSON=flow/gsb_1g0/design.json \
   LEVEL_FLOORPLAN_INPUTS=$(BLOCK_DIR)/2_floorplan.odb
-.PHONY: check-floorplan-1g0 test-flow-checks-1g0 src-1g0 place-1g0 final-1g0 views-1g0 bench-1g0 early-1g0 signoff-1g0 record-1g0 release-1g0
+.PHONY: integration-figures-1g0 check-floorplan-1g0 test-flow-checks-1g0 src-1g0 place-1g0 final-1g0 views-1g0 bench-1g0 early-1g0 signoff-1g0 record-1g0 release-1g0
 
 # release 1.1's sources: the released RTL, model and bench with ECO 1's patches, in a copy of the grade's own
 $(GRADE_DIR)/hash/src: $(ECO1_COPIED) $(GRADE_PATCHES) FORCE
@@ -70,3 +70,7 @@ check-floorplan-1g0: place-1g0
 
 test-flow-checks-1g0: place-1g0
 	LEVEL=gsb_1g0 BUILD_DIR=$(GRADE_DIR) scripts/expect_failures.sh $(GRADE_DIR)
+
+# figures of the integration notes for the grade, from its final database, views and sign-off run
+integration-figures-1g0:
+	$(GRADE_MAKE) integration-figures SIGNOFF_REPORT=build/signoff/gsb_1g0/report.json

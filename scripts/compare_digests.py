@@ -1,6 +1,8 @@
 """Compares two builds' stage digests and names the first stage whose output differs."""
 import sys
 
+MACHINE = ("cpu", "microcode", "cpu_flags", "kernel", "cores", "threads")
+
 
 def read(path):
     rows = {}
@@ -22,9 +24,9 @@ def main():
         sys.exit("usage: compare_digests.py DIGESTS DIGESTS")
     first, order = read(sys.argv[1])
     second, _ = read(sys.argv[2])
-    for key in ("cpu", "threads"):
+    for key in MACHINE:
         print(f"{key}: {first.get(key, '?')} | {second.get(key, '?')}")
-    stages = [name for name in order if name not in ("cpu", "cores", "threads") and name in second]
+    stages = [name for name in order if name not in MACHINE and name in second]
     if not stages:
         sys.exit("no stage is in both digest files")
     # a database's bytes can differ while its layout, written as DEF, is the same, and the stream holds its date
@@ -39,7 +41,7 @@ def main():
             first_bytes = name
         if first_content is None and not name.endswith((".odb", ".gds")):
             first_content = name
-    missing = sorted((set(first) ^ set(second)) - {"cpu", "cores", "threads"})
+    missing = sorted((set(first) ^ set(second)) - set(MACHINE))
     if missing:
         print(f"in one build only: {' '.join(missing)}")
     print(f"first output whose bytes differ: {first_bytes or 'none'}")

@@ -11,7 +11,13 @@ stages="1_synth.v 2_floorplan.odb 2_scan.odb 3_gpl.odb 3_stitch.odb 3_repair.odb
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
-echo -e "cpu\t$(grep -m1 '^model name' /proc/cpuinfo | cut -d: -f2 | sed 's/^ *//')"
+cpu_field() {
+  grep -m1 "^$1" /proc/cpuinfo | cut -d: -f2 | sed 's/^ *//'
+}
+echo -e "cpu\t$(cpu_field 'model name'), family $(cpu_field 'cpu family'), model $(cpu_field 'model\s'), stepping $(cpu_field stepping)"
+echo -e "microcode\t$(cpu_field microcode)"
+echo -e "cpu_flags\t$(cpu_field flags | md5sum | cut -c1-32)"
+echo -e "kernel\t$(uname -r)"
 echo -e "cores\t$(nproc)"
 echo -e "threads\t$threads"
 found=0
