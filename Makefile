@@ -91,7 +91,7 @@ $(BLOCK_DIR)/3_place.png: $(BLOCK_DIR)/hash/image
 image: $(BLOCK_DIR)/3_place.png
 
 # M6 use over each macro column, for the floorplan document
-$(BLOCK_DIR)/reports/m6_columns.txt: $(BLOCK_DIR)/hash/place scripts/m6_columns.tcl
+$(BLOCK_DIR)/reports/m6_columns.txt: $(BLOCK_DIR)/3_place.odb scripts/m6_columns.tcl
 	CHECK_DB=$(BLOCK_DIR)/3_place.odb CHECK_OUTPUT=$@ $(OPENROAD) scripts/m6_columns.tcl > $(BLOCK_DIR)/logs/m6_columns.log 2>&1
 
 # clock trees
