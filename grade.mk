@@ -4,6 +4,8 @@ GRADE_DIR := build/gsb_1g0
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard flow/gsb_1g0/*.patch))
 GRADE_SIGNOFF := signoff run signoff/gsb_1g0.toml
+# the grade signs off beside release 1.0 in make signoff, so its checks take a share of the cores
+GRADE_JOBS ?= 6
 GRADE_MAKE := $(MAKE) --no-print-directory LEVEL=gsb_1g0 BLOCK_DIR=$(GRADE_DIR) DESIGN_JSON=flow/gsb_1g0/design.json \
   LEVEL_FLOORPLAN_INPUTS=$(BLOCK_DIR)/2_floorplan.odb
 .PHONY: integration-figures-1g0 check-floorplan-1g0 test-flow-checks-1g0 src-1g0 place-1g0 final-1g0 views-1g0 bench-1g0 early-1g0 signoff-1g0 record-1g0 release-1g0
@@ -39,12 +41,12 @@ bench-1g0: $(GRADE_SRC)/applied
 	@tail -1 build/signoff-bench-1g0.log | grep -q "SIGNOFF PARTIAL"
 
 early-1g0: place-1g0
-	$(GRADE_SIGNOFF) -j 6 --early $(GRADE_DIR)/3_place.odb --out build/signoff/early-1g0 | tee build/signoff-early-1g0.log
+	$(GRADE_SIGNOFF) -j $(GRADE_JOBS) --early $(GRADE_DIR)/3_place.odb --out build/signoff/early-1g0 | tee build/signoff-early-1g0.log
 	@tail -1 build/signoff-early-1g0.log | grep -q "SIGNOFF PARTIAL"
 
 # the whole sign-off of the grade, then the own checks on its final database and its RTL
 signoff-1g0: final-1g0 $(BLOCK_DIR)/6_final.odb
-	$(GRADE_SIGNOFF) -j 6 --out build/signoff/gsb_1g0 | tee build/signoff-gsb_1g0.log
+	$(GRADE_SIGNOFF) -j $(GRADE_JOBS) --out build/signoff/gsb_1g0 | tee build/signoff-gsb_1g0.log
 	$(MAKE) check-targets TARGET_DB=$(GRADE_DIR)/6_final.odb
 	bash scripts/scan_shift.sh $(GRADE_DIR)/6_final.odb $(GRADE_DIR)/scan_chains.tsv build/scan-1g0
 	bash tests/fourstate/run.sh $(GRADE_SRC) build/fourstate-1g0
@@ -53,10 +55,10 @@ signoff-1g0: final-1g0 $(BLOCK_DIR)/6_final.odb
 	@tail -1 build/signoff-gsb_1g0.log | grep -qE "SIGNOFF (PASS|OPEN)"
 
 record-1g0: final-1g0
-	$(GRADE_SIGNOFF) -j 6 --record --out build/signoff/record-1g0 | tee build/signoff-record-1g0.log
+	$(GRADE_SIGNOFF) -j $(GRADE_JOBS) --record --out build/signoff/record-1g0 | tee build/signoff-record-1g0.log
 
 release-1g0: final-1g0
-	$(GRADE_SIGNOFF) -j 6 --release --out build/signoff/release-1g0 | tee build/signoff-release-1g0.log
+	$(GRADE_SIGNOFF) -j $(GRADE_JOBS) --release --out build/signoff/release-1g0 | tee build/signoff-release-1g0.log
 	@tail -1 build/signoff-release-1g0.log | grep -q "SIGNOFF PASS"
 
 # any stage of the grade, such as 1g0-global_route
