@@ -12,17 +12,20 @@ clocking in the specification (Gerbil-GSB specification).
 Two releases of the block are signed off. Release 1.0 (commit db8982c) is the
 block as frozen, and release 1.1 is release 1.0 with ECO 1, which makes the
 replay counters saturate (see Release 1.1 below). The figures of these notes
-are those of release 1.0. They were measured on its first release database,
-release-2, which is route-4 with the repair run on the routed database. A
-clean rebuild of release 1.0 (run clean-1) came within 0.2 ps of its setup and
-hold slack and within 3 cells of its size. ``make signoff`` on release-2 gave
-SIGNOFF PASS with 29 checks and an empty pending list, the project's own scan,
-four-state and target checks passed, and ``make release`` gave SIGNOFF PASS
-with the same 29 checks. Every figure below names the run that made it.
-Figures marked release-2 come from the final database of release-2 after fill,
-from the views that ``make views`` built on it and from its sign-off run, as
-``make integration-figures`` printed them (``runs/integration-release.txt``),
-and the netlist views' instance counts from the log of ``make views``.
+are those of release 1.0 in the release run clean-3, ``make signoff`` in a
+fresh clone with an empty build folder on an AMD EPYC (family 25, model 1,
+stepping 1) with 15 cores, with release 1.0 and ECO 1 built at 8 threads. It
+gave SIGNOFF PASS with 29 checks for release 1.0 and SIGNOFF PASS with 30
+checks for release 1.1, with an empty pending list, and the project's own
+scan, four-state and target checks passed for both releases. The earlier clean
+builds of release 1.0, clean-1 and clean-2, gave +3.9 ps of setup at SS where
+clean-3 gave +8.5 ps, +8.6 ps of hold at FF where it gave +9.6 ps, and 38,760
+placed cells where it placed 38,764. Every figure below names the run that
+made it. Figures marked clean-3 come from release 1.0's final database of
+clean-3 after fill, from the views that ``make views`` built on it and from
+its sign-off run, as ``make integration-figures`` printed them
+(``runs/integration-clean-3.txt``), and the netlist views' instance counts
+from the log of the netlist stage of ``make views``.
 
 Obligations of the core
 -----------------------
@@ -65,7 +68,7 @@ Pins
 
 Every signal pin is a rectangle on the die edge, and the top reaches it from
 outside the outline. The pin map below is read back from the abstract
-(release-2). The positions along each edge are those of the specification's
+(clean-3). The positions along each edge are those of the specification's
 floorplan, and the exact shapes are in ``gsb.lef``.
 
 .. list-table::
@@ -142,7 +145,7 @@ and the macros' clock pins hang on the register tree.
 
 The insertion delays below are measured by ``scripts/clock_report.tcl`` on the
 final database with its extracted parasitics, one corner per session, with the
-SDC's driving cell on the clock pins (release-2). Insertion is the latency from
+SDC's driving cell on the clock pins (clean-3). Insertion is the latency from
 the clock pin to the clock pin of each register, the spread is the greatest
 less the least, and the port registers are those that a data port reaches
 through logic alone. The worst setup and hold skew is what OpenSTA reports
@@ -151,7 +154,7 @@ derates and uncertainty of the SDC. Those pins include the clock gates and the
 macros, which sit early in the tree, so the skew is far larger than the spread
 of the registers.
 
-.. list-table:: Clock insertion and skew (ps, release-2)
+.. list-table:: Clock insertion and skew (ps, clean-3)
    :header-rows: 1
    :widths: 40 10 10 10 10 10 10
 
@@ -170,47 +173,52 @@ of the registers.
      - 174
      - 174
    * - mean insertion
-     - 304.0
-     - 223.5
-     - 178.2
-     - 108.7
-     - 79.2
+     - 304.2
+     - 223.7
+     - 178.4
+     - 108.5
+     - 79.1
      - 63.1
    * - least, greatest insertion
-     - 260.5, 331.3
-     - 190.8, 244.6
-     - 151.5, 196.9
-     - 106.2, 129.3
-     - 77.0, 94.0
-     - 60.9, 74.6
+     - 260.2, 331.5
+     - 190.6, 246.2
+     - 151.4, 198.5
+     - 105.9, 129.1
+     - 76.7, 93.9
+     - 60.7, 74.5
    * - spread
-     - 70.8
-     - 53.8
-     - 45.4
-     - 23.1
-     - 17.0
-     - 13.7
-   * - port registers from the mean, at most
-     - 28.9
-     - 21.5
+     - 71.3
+     - 55.6
+     - 47.1
+     - 23.2
      - 17.2
+     - 13.8
+   * - port registers from the mean, at most
+     - 29.5
+     - 22.0
+     - 18.4
      - 20.6
      - 14.8
-     - 11.5
+     - 11.4
    * - worst setup skew
-     - 231.4
-     - 181.9
+     - 231.2
+     - 181.8
      - 154.4
-     - 92.6
-     - 76.4
-     - 67.6
+     - 92.9
+     - 76.8
+     - 68.0
    * - worst hold skew
-     - -158.8
-     - -122.7
-     - -102.5
-     - -48.6
-     - -36.7
-     - -29.9
+     - -157.2
+     - -121.0
+     - -101.0
+     - -48.3
+     - -36.4
+     - -29.6
+
+In clean-3 the sign-off's own check of the port registers, over 1,319 of them
+in functional mode, read 17.6 ps at FF. The script counts 1,326, and its worst
+at FF is ``u_line_cam.g_entry[23].entry_slot[0]`` at 18.4 ps, which the
+sign-off's check in shift mode, over 1,325 registers, also found.
 
 The port budgets count from the mean register arrival, so the top must clock
 the registers that face the block at the mean insertion above, or give the
@@ -320,14 +328,15 @@ the pipe has no reset. Its budget is 555 ps on each side.
 Scan
 ----
 
-The block has full scan in eight chains of 819 flip-flops each (run place-5).
-Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. In shift mode
-``scan_en`` is high and both clocks run at 10 ns in phase. Chain 7 starts with
-the ``cfg_clk`` flip-flops and passes the lockup latch ``u_scan_lockup7``
-(``DLLx1``, on ``cfg_clk``) before its ``clk`` flip-flops. Each ``scan_out``
-bit leaves through an AND gate with ``scan_en`` (``u_scan_out_gate0`` to
-``u_scan_out_gate7``), so it is low in functional mode. ``scan_en`` is also
-the test enable of every clock gate, and the functional SDC holds it at 0.
+The block has full scan in eight chains of 819 flip-flops each (run clean-3,
+the scan shift on the final database). Chain *i* runs from ``scan_in[i]`` to
+``scan_out[i]``. In shift mode ``scan_en`` is high and both clocks run at
+10 ns in phase. Chain 7 starts with the ``cfg_clk`` flip-flops and passes the
+lockup latch ``u_scan_lockup7`` (``DLLx1``, on ``cfg_clk``) before its ``clk``
+flip-flops. Each ``scan_out`` bit leaves through an AND gate with ``scan_en``
+(``u_scan_out_gate0`` to ``u_scan_out_gate7``), so it is low in functional
+mode. ``scan_en`` is also the test enable of every clock gate, and the
+functional SDC holds it at 0.
 
 Configuration ring
 ------------------
@@ -375,7 +384,7 @@ supplies at its M7 pins. The drop in the top's grid down to those pins adds to
 it, so the chip budget must leave the top its share above the block's
 measured drop.
 
-.. list-table:: Static IR drop (release-2 sign-off, TT, 0.7 V)
+.. list-table:: Static IR drop (clean-3 sign-off of release 1.0, TT, 0.7 V)
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -394,13 +403,14 @@ measured drop.
 
 The power behind those figures is that of the sustained workload of the
 testbench in functional mode at TT (test ``workload``), 140.2 mW in all in the
-release-2 sign-off. The 18 macros account for 116.9 mW of it, namely 89.9 mW
-that their typical Liberty view gives at the workload's activity and 27.0 mW
-from the 1.5 mW per macro that the requirements fix for IR analysis. The
-standard cells take 23.3 mW. Leakage is 2.4 mW, and 2.3 mW of it is the
-macros'. The macro figures have no characterized source, so the power and the
-IR drop are estimates. The activity comes from a simulation without cell
-delays, which leaves out glitch power.
+clean-3 sign-off of release 1.0. The 18 macros account for 116.9 mW of it,
+namely 89.9 mW that their typical Liberty view gives at the workload's
+activity and 27.0 mW from the 1.5 mW per macro that the requirements fix for
+IR analysis. The standard cells take 23.3 mW. Leakage is 2.4 mW, and 2.3 mW
+of it is the macros'. The macro figures have no characterized source, so the
+power and the IR drop are estimates. The activity comes from a simulation
+without cell delays, which leaves out glitch power. The sign-off of release
+1.1 in clean-3 gave the same drops on both rails and 140.2 mW.
 
 Release 1.1
 -----------
@@ -412,12 +422,15 @@ and the throughput are unchanged (interface document, Configuration ring).
 
 ECO 1 makes the change on release 1.0's final database. It replaces the
 next-state logic of the 96 counter registers in ``u_cfg_crossing`` and keeps
-every other cell where it was. The figures below are from the sign-off of
-run eco1-4, ECO 1 on the clean rebuild clean-1 of release 1.0, and the view
-comparison from the views of both on the same build. The final DEF files of
-both releases in the release run clean-2 are the same files.
+every other cell where it was. The figures below are from ECO 1 in the release
+run clean-3, built on clean-3's database of release 1.0, and from its
+sign-off, and the view comparison is that of the views of both releases on the
+same build. ECO 1 on the database of clean-1 (runs eco1-4 and clean-2) gave
+other figures, among them 1,130 nets rerouted and 38,791 placed cells where
+clean-3 gave 1,132 and 38,795, and 205 timing-model arcs moved at SS where
+clean-3 gave 600.
 
-.. list-table::
+.. list-table:: ECO 1 (clean-3)
    :header-rows: 1
    :widths: 40 60
 
@@ -428,29 +441,32 @@ both releases in the release run clean-2 are the same files.
    * - area of the added cells
      - 38.1 um2 of cells within x 79.4 to 112.4 um and y 2.7 to 20.8 um, south of the CAM under the configuration ring's pins
    * - nets rerouted
-     - 1,130: the nets that the patch changed, the kept nets whose M1 or M2 wires lay over a changed cell, and neighbours that the router moved
+     - 1,132: the 527 nets that the patch changed, the 288 kept nets whose M1 or M2 wires lay over a changed cell, and neighbours that the router moved
    * - layers of the changed nets' wires
-     - M2 to M7 on the changed nets (M2 763 um, M3 854 um, M4 455 um, M7 69 um, M5 and M6 under 7 um each)
+     - M2 to M7 on the changed nets (M2 751 um, M3 855 um, M4 467 um, M7 71 um, M5 and M6 under 4 um each)
    * - ports, pins, pin order, outline, clock tree
      - unchanged (frozen check)
 
 ``make eco1-views`` builds the views of release 1.1 from the ECO's final
 database with the same stages and checks as release 1.0's, and compares them
-with release 1.0's (``scripts/compare_views.py``). The abstract is the same
-file, and so are both SDC files. The top must take these views again:
+with release 1.0's (``scripts/compare_views.py``). In clean-3 the abstract is
+the same file, and so are both SDC files. The top must take these views again:
 
 - the netlists (357 cells added and 326 removed, 96 counter D pins
   reconnected), the SPEF files and the GDS;
-- the timing models. 205 of the 1,997 arcs at SS, 180 at TT and 175 at FF
-  move by more than 0.5 ps and 1%, by up to 57 ps at SS (the setup and hold
-  constraints of ``fill_in_ctrl[15]``). At SS 89 arcs move by more than
-  5 ps, and 81 of them, the largest among them, are on fill-bus inputs, whose
-  nets run from their port buffers in the west to the fill pipe in the east
-  strip along the south edge, through the region of the changed cells. The route takes up a kept net whose M1 or M2 wire lies
-  over a changed cell and routes it again, which changed these nets' delays.
-  Pin capacitances move by more than 1% in 160 pin and corner pairs
-  (``cfg_clk`` by +0.15 fF). The whole comparison is kept in
-  ``runs/eco1-views-eco1-4.txt``.
+- the timing models. 600 of the 1,997 arcs at SS, 613 at TT and 478 at FF
+  move by more than 0.5 ps and 1%, by up to 57 ps at SS (the setup
+  constraint of ``fill_in_ctrl[15]``). At SS 65 arcs move by more than 5 ps,
+  and 60 of them, the largest among them, are on fill-bus inputs, whose nets
+  run from their port buffers in the west to the fill pipe in the east strip
+  along the south edge, through the region of the changed cells. The route
+  takes up a kept net whose M1 or M2 wire lies over a changed cell and routes
+  it again, which changed these nets' delays. Of the smaller moves at SS, 438
+  are on the store and load request inputs, by at most 4.3 ps each, and the
+  greatest clock tree path of ``clk`` grows by up to 3.6 ps. Pin
+  capacitances move by more than 1% in 81 pin and corner pairs (``clk`` by
+  +0.46 fF and ``cfg_clk`` by +0.36 fF at every corner). The whole comparison is kept in
+  ``runs/eco1-views-clean-3.txt``.
 
 The port budgets are met on release 1.1 as on release 1.0, since the sign-off
 checks them on the final database.
@@ -460,8 +476,8 @@ Hand-off views
 
 ``make views`` builds the views under ``build/gsb/views`` from the final
 database of ``make signoff`` (``6_final.odb`` and the files written with it).
-The views of release-2 were built this way on its signed-off database, in
-about 7 minutes. None of them is committed.
+The views of release 1.0 in clean-3 were built this way on its signed-off
+database, and their seven stages took 356 s in all. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -500,11 +516,10 @@ a shape off M7 or its straps are not at the planned 10.8 um pitch, or if any of
 M1 to M7 is not obstructed over the whole outline or another layer is.
 
 ``gsb.v`` leaves out the fillers and taps, which have no Liberty view, and
-``gsb_pg.v`` keeps them for LVS. On release-2 they held 38,775 and 253,452
-instances (the stage's log). Each is
-linked against the LEF views in a fresh session, and the stage stops if its
-instance or port count differs from the database or a supply pin of
-``gsb_pg.v`` is off its own net.
+``gsb_pg.v`` keeps them for LVS. In clean-3 they held 38,782 and 253,432
+instances (the stage's log). Each is linked against the LEF views in a fresh
+session, and the stage stops if its instance or port count differs from the
+database or a supply pin of ``gsb_pg.v`` is off its own net.
 
 The kit has one set of extraction rules (``rcx_patterns.rules``) with a single
 process corner, so the three SPEF files are the same extraction under three
@@ -528,7 +543,7 @@ slow corner's delays. The session reads the final database, its SPEF and the
 functional SDC with the built tree and ``scan_en`` held low, so the model has
 no arcs from ``scan_en`` or to ``scan_out``. The SDC's input driving cell,
 output load and port delays are left out, since the model would otherwise count
-the first two into every arc and the top adds its own. On release-2 the driving
+the first two into every arc and the top adds its own. In clean-3 the driving
 cell alone would add 33.5 ps (SS), 19.6 ps (TT) and 12.4 ps (FF) to a
 clock-to-output arc (``clk`` to ``fill_out_ctrl[0]``). The cell area is set to
 the outline, 18,168 um2, and the leakage to that of the flat block at the
@@ -539,7 +554,7 @@ top would (propagated clocks, no external load, zero port delays, no
 uncertainty) and compares every port with flat timing of the final database at
 the same corner without derates. It stops if the latest clock-to-output
 arrival of any output or the setup or hold of any input differs by more than
-1 ps and 1%. On release-2 the 1,411 timed ports were compared at SS, TT and FF,
+1 ps and 1%. In clean-3 the 1,411 timed ports were compared at SS, TT and FF,
 and none differed by more than that.
 
 Every arc counts from the block's ``clk`` or ``cfg_clk`` pin and contains the
@@ -550,7 +565,7 @@ the edge), and a hold figure the time after the edge for which it must stay.
 Each value below is the worst port of its interface, and the port named is the
 worst one at SS.
 
-.. list-table:: Clock to output (ps, release-2)
+.. list-table:: Clock to output (ps, clean-3)
    :header-rows: 1
    :widths: 22 28 16 16 16
 
@@ -561,31 +576,31 @@ worst one at SS.
      - FF
    * - load responses
      - ``ld1_rsp_data[19]``
-     - 457.8
-     - 334.9
-     - 264.8
+     - 460.1
+     - 336.1
+     - 265.5
    * - store status
      - ``st_ready``
-     - 436.2
-     - 317.2
-     - 250.6
+     - 435.6
+     - 316.8
+     - 250.3
    * - L1 write
      - ``l1w_addr[32]``
-     - 545.6
-     - 399.6
-     - 315.4
+     - 546.0
+     - 399.8
+     - 315.3
    * - fill bus out
-     - ``fill_out_data[81]``
-     - 490.6
-     - 353.1
-     - 279.6
+     - ``fill_out_data[83]``
+     - 492.3
+     - 353.8
+     - 280.6
    * - ring out (``cfg_clk``)
      - ``cfg_out_data[14]``
-     - 207.4
-     - 148.3
-     - 114.4
+     - 207.7
+     - 148.4
+     - 114.5
 
-.. list-table:: Input setup and hold (ps, release-2)
+.. list-table:: Input setup and hold (ps, clean-3)
    :header-rows: 1
    :widths: 22 28 8 8 8 9 9 8
 
@@ -599,78 +614,78 @@ worst one at SS.
      - hold FF
    * - store requests
      - ``st_req_valid``
-     - 52.4
-     - 17.9
-     - 0.0
-     - 175.8
-     - 142.0
-     - 120.8
+     - 52.1
+     - 17.7
+     - -0.1
+     - 175.5
+     - 141.7
+     - 120.6
    * - load requests
      - ``ld1_req_addr[27]``
-     - -13.5
-     - -36.2
-     - -47.3
-     - 150.4
-     - 127.0
-     - 115.4
+     - -12.6
+     - -35.9
+     - -47.4
+     - 151.5
+     - 127.9
+     - 116.2
    * - commit and rollback
      - ``ret_rollback_valid``
-     - -68.3
-     - -70.5
-     - -69.8
-     - 146.6
-     - 119.5
-     - 108.5
+     - -69.9
+     - -71.6
+     - -70.7
+     - 149.0
+     - 121.5
+     - 110.1
    * - ``l1w_ready``
      - ``l1w_ready``
-     - 194.2
-     - 126.9
-     - 94.4
-     - 166.5
-     - 120.8
-     - 100.7
+     - 207.8
+     - 135.8
+     - 101.6
+     - 168.0
+     - 121.7
+     - 101.4
    * - fill bus in
      - ``fill_in_ctrl[28]``
-     - -56.1
-     - -35.4
-     - -22.5
-     - 210.9
-     - 150.9
-     - 121.4
+     - -57.7
+     - -36.7
+     - -22.6
+     - 209.4
+     - 149.5
+     - 120.1
    * - ring in (``cfg_clk``)
      - ``cfg_in_register[1]``
-     - 324.8
-     - 232.3
-     - 182.8
-     - 37.8
-     - 30.4
-     - 28.2
+     - 325.6
+     - 234.3
+     - 186.1
+     - 37.4
+     - 30.1
+     - 27.8
    * - ``scan_in``
      - ``scan_in[7]`` (``cfg_clk``)
-     - 6.8
-     - -1.4
-     - -6.0
-     - 191.1
-     - 145.5
-     - 121.5
+     - 6.9
+     - -1.3
+     - -5.9
+     - 191.5
+     - 145.7
+     - 121.7
    * - ``rst_n``
      - ``rst_n``
-     - -80.9
-     - -79.7
-     - -77.5
-     - 134.9
-     - 115.2
-     - 105.7
+     - -80.1
+     - -79.0
+     - -76.9
+     - 134.0
+     - 114.4
+     - 105.0
    * - ``cfg_rst_n`` (``cfg_clk``)
      - ``cfg_rst_n``
-     - 23.2
-     - 8.2
-     - 1.4
-     - 23.4
-     - 21.2
-     - 22.1
+     - 22.9
+     - 8.0
+     - 1.3
+     - 23.8
+     - 21.4
+     - 22.2
 
-.. list-table:: Clock latency in the models (ps, release-2)
+.. list-table:: Clock latency in the models (ps, clean-3)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -679,21 +694,21 @@ worst one at SS.
      - TT
      - FF
    * - ``clk`` mean register latency
-     - 271.7
-     - 204.8
-     - 166.5
+     - 272.0
+     - 205.0
+     - 166.7
    * - ``clk`` clock tree path, least and greatest
-     - 224.4, 341.1
-     - 169.3, 259.1
-     - 137.8, 212.4
+     - 224.0, 339.3
+     - 169.2, 257.3
+     - 137.7, 211.2
    * - ``cfg_clk`` mean register latency
      - 91.3
-     - 68.6
+     - 68.5
      - 55.9
    * - ``cfg_clk`` clock tree path, least and greatest
-     - 86.1, 114.4
-     - 64.6, 85.1
-     - 52.4, 68.6
+     - 86.0, 114.4
+     - 64.4, 85.1
+     - 52.2, 68.5
    * - leakage (mW), of which 2.320 from the macros
      - 2.776
      - 2.368
@@ -707,8 +722,8 @@ The models leave out the following, and a top must allow for it:
 - OCV derates. ``write_timing_model`` drops the SDC's derates, so the top
   applies its own to the block's arcs.
 - Early delays. A clock-to-output arc carries the late path only, so a hold
-  check at the top reads the block's outputs up to 21.9 ps (SS), 15.5 ps (TT)
-  and 11.9 ps (FF) later than flat timing does on release-2 (``l1w_`` is the
+  check at the top reads the block's outputs up to 21.7 ps (SS), 15.4 ps (TT)
+  and 11.8 ps (FF) later than flat timing does in clean-3 (``l1w_`` is the
   worst). Hold from the block's outputs must be checked flat, or kept that far
   from zero.
 - Reset bounds. The model times ``rst_n`` and ``cfg_rst_n`` against their
@@ -717,7 +732,7 @@ The models leave out the following, and a top must allow for it:
   it in place of those figures.
 - Macro corners. The fakeregfile macros have only a typical view. The stage
   marks a pin as an estimate in the Liberty file if its worst path ends or
-  starts at a macro. On release-2 it found no such pin at SS, TT or FF (0
+  starts at a macro. In clean-3 it found no such pin at SS, TT or FF (0
   estimates at each corner), so no arc of the models rests on the macro view.
   The macros' leakage, 2.320 mW at every corner, comes from the typical view
   and is an estimate, as the Liberty comment says.
@@ -729,10 +744,9 @@ Not checked
   the pins on their layers, and the V7 vias of a top grid onto the M7 supply
   pins have not been tried in a top-level route or ``pdngen`` run.
 - The layout view is copied from ``make gds`` without a check of its own.
-  DRC and LVS passed in the release-2 sign-off run, with the DRC deck on 40 of
-  the die's 200 windows and LVS tracing the metal to the cells' pins without
-  device extraction, since the kit has no LVS deck
-  (``runs/signoff-release.txt``).
+  DRC and LVS passed in the clean-3 sign-off of both releases, with the DRC
+  deck on 40 of the die's 200 windows and LVS tracing the metal to the cells'
+  pins without device extraction, since the kit has no LVS deck.
 - The three SPEF files carry one RC corner, so interconnect does not vary
   with the corner in any view.
 - The SDC read-back compares slacks without parasitics. The clock figures are
