@@ -8,3 +8,13 @@ set_dont_use $slvt_cells
 repair_timing -hold -hold_margin 12 -verbose
 unset_dont_use $slvt_cells
 apply_dont_use
+
+# every signal net is routed again
+# the repair's 700 cells lie among the CAM's and the drain's wires, and a route of the touched nets alone stopped at
+# 589 violations against the kept wires for 50 iterations, so every net but the clock tree's counts as touched and
+# the route starts again from the guides. the clock nets keep their wires, so the tree's timing stays as routed
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    dict unset pins_before [$net getName]
+  }
+}
