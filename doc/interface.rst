@@ -43,7 +43,7 @@ specification's timing targets.
      - in
      - 1
      - south
-     - core clock, 1111 ps
+     - core clock, 1111 ps (1000 ps in the grade ``gsb_1g0``)
    * - ``rst_n``
      - in
      - 1
@@ -392,8 +392,9 @@ least three cycles of the other domain's clock plus three of its own, so that
 the handshake on the far side sees the reset side's request and acknowledge low
 before they can rise again. The minimum length is therefore 64 ``clk`` cycles
 for ``rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``, and 6 cycles of
-each in shift mode, where both clocks run at 10 ns. No port accepts a transfer
-while the logic behind it is in reset.
+each in shift mode, where both clocks run at 10 ns. In the grade, with ``clk``
+at 1000 ps, three ``cfg_clk`` cycles are 60 ``clk`` cycles, so 64 still cover
+them. No port accepts a transfer while the logic behind it is in reset.
 
 Core reset. Let ``rst_n`` be sampled low first at edge E and high again first
 at edge F. The ``clk`` logic is in reset from edge E+3 to edge F+2.
