@@ -9,9 +9,10 @@ provide and what the hand-off views contain. The cycle-level behaviour is in
 the interface document (Gerbil-GSB interface), and the structure, floorplan and
 clocking in the specification (Gerbil-GSB specification).
 
-Two releases of the block are signed off. Release 1.0 (commit db8982c) is the
-block as frozen, and release 1.1 is release 1.0 with ECO 1, which makes the
-replay counters saturate (see Release 1.1 below). The figures of these notes
+Three releases of the block are signed off. Release 1.0 (commit db8982c) is
+the block as frozen, release 1.1 is release 1.0 with ECO 1, which makes the
+replay counters saturate (see Release 1.1 below), and release 1.2 adds the
+1.0 GHz grade ``gsb_1g0`` of release 1.1 (see Release 1.2 below). The figures of these notes
 are those of release 1.0 in the release run clean-3, ``make signoff`` in a
 fresh clone with an empty build folder on an AMD EPYC (family 25, model 1,
 stepping 1) with 15 cores, with release 1.0 and ECO 1 built at 8 threads. It
@@ -470,6 +471,105 @@ the same file, and so are both SDC files. The top must take these views again:
 
 The port budgets are met on release 1.1 as on release 1.0, since the sign-off
 checks them on the final database.
+
+Release 1.2, the 1.0 GHz grade
+------------------------------
+
+Release 1.2 adds ``gsb_1g0``, the function of release 1.1 with ``clk`` at
+1000 ps. It takes release 1.0's place in the chip top unchanged, since its
+abstract is the same file (``make views-1g0``, run clean-3). The ports, pins,
+pin order, outline and supply pins are those of release 1.0, and so are the 18
+macros, the eight scan chains of 819 flip-flops, the configuration ring, the
+resets and every latency and rate in cycles (load response in six cycles,
+fill bus in two). ``cfg_clk`` and the shift mode are unchanged.
+
+The top changes its clock, its port budgets and its supply figures. Every
+``clk`` budget keeps its share of the period, as the specification's section
+The 1.0 GHz grade derives.
+
+.. list-table:: Port budgets of the grade
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - ports
+     - release 1.0
+     - grade
+   * - ``st_req_*``, ``ld0_req_*``, ``ld1_req_*`` in
+     - 445 ps
+     - 400 ps
+   * - ``ld0_rsp_*``, ``ld1_rsp_*``, ``st_ready``, ``st_overflow`` out
+     - 500 ps
+     - 450 ps
+   * - ``ret_*``, ``rst_n`` in
+     - 500 ps
+     - 450 ps
+   * - ``l1w_valid``, ``l1w_addr``, ``l1w_data``, ``l1w_be`` out, ``l1w_ready`` in
+     - 445 ps
+     - 400 ps
+   * - ``fill_in_*`` in, ``fill_out_*`` out
+     - 555 ps
+     - 500 ps
+   * - scan ports in functional mode
+     - 500 ps
+     - 450 ps
+   * - ``cfg_*``, and every port in shift mode
+     - unchanged
+     - unchanged
+
+The figures below are those of the grade in clean-3: its whole sign-off, the
+output of ``make integration-figures-1g0`` on its final database and views
+(``runs/integration-1g0-clean-3.txt``) and the comparison of its views with
+release 1.0's (``runs/views-1g0-clean-3.txt``).
+
+.. list-table:: The grade against release 1.0 (clean-3)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0
+     - grade
+   * - ``clk`` period
+     - 1111 ps
+     - 1000 ps
+   * - setup at SS, hold at SS, TT and FF
+     - +8.5 ps; +29.3, +16.9, +9.6 ps
+     - +20.6 ps; +10.8, +14.1, +6.9 ps
+   * - ``clk`` insertion mean at SS, TT, FF
+     - 304.2, 223.7, 178.4 ps
+     - 314.9, 231.3, 184.7 ps
+   * - ``clk`` spread at SS, port registers from the mean
+     - 71.3 ps, 29.5 ps
+     - 90.9 ps, 36.0 ps
+   * - power at the workload, TT
+     - 140.2 mW at 0.9 GHz, 116.9 mW in the macros
+     - 155.9 mW at 1.0 GHz, 129.6 mW in the macros
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 2.25% and 1.96%
+     - 2.50% (17.5 mV) and 2.17%
+   * - placed cells, SLVT
+     - 38,764, 0.8%
+     - 39,325, 1.1%
+   * - instances in ``gsb.v``
+     - 38,782
+     - 39,343
+
+The macros' share of the power and of the IR drop rests on the 1.67 mW per
+macro that the grade's limits state, so both figures are estimates, as for
+release 1.0. The top's grid must leave the block its measured drop of 2.5%.
+
+``make views-1g0`` builds the grade's views under ``build/gsb_1g0/views``
+with the stages of release 1.0 and compares them with release 1.0's
+(``scripts/compare_views.py --new-constraints``). The abstract is the same
+file, so the top's floorplan, pin access and power connection stay as they
+are. Every other view is the grade's own: the netlists, the SPEF files and the
+GDS of its own placement and route, the SDC files with the 1000 ps period and
+the scaled budgets, and the timing models, whose arcs are almost all new
+(1,907 of 1,997 moved at SS, 1,886 at TT, 1,876 at FF). The largest moves are
+the setup and hold constraints of the fill-bus inputs, up to +171 ps at SS
+(``fill_in_data[188]``), because the placer put the grade's first fill stage
+in the east strip, so a fill input's wire crosses the die before its first
+register. Those inputs still meet their 500 ps budget in the sign-off. The
+model's ``clk`` latency is 280.4 ps at SS, 211.7 ps at TT and 172.4 ps at FF.
 
 Hand-off views
 --------------

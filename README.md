@@ -4,12 +4,13 @@ Gerbil-GSB (`gsb`) is the gated store buffer and commit drain of a
 binary-translation server core. It holds the stores of up to four translated
 regions that have not yet committed, forwards their bytes to two load pipes,
 and writes committed lines to the L1 in allocation order. It is one flat block
-on ASAP7 at 0.9 GHz (1111 ps) with 18 `fakeregfile_64x64` macros.
+on ASAP7 at 0.9 GHz (1111 ps) with 18 `fakeregfile_64x64` macros, and
+`gsb_1g0` is its 1.0 GHz grade in the same outline and pins.
 
 ![units of the routed gsb: the 18 macros in two copies, the CAM in the centre, the load pipes under their north pins, the drain and fill pipe in the east strip](runs/units.png)
 
 The picture is of the release 1.0 database (`make final`,
-`6_final_units.png`). Cells whose names the flat synthesis kept are coloured
+`6_final_units.png`), and `runs/gsb_1g0_units.png` is that of the grade. Cells whose names the flat synthesis kept are coloured
 by unit, and the rest take the unit of most of their neighbours, so unit
 borders are approximate. `runs/eco1.png` shows the cells that ECO 1 changed.
 
@@ -17,80 +18,91 @@ borders are approximate. `runs/eco1.png` shows the cells that ECO 1 changed.
 
 | release | commit | change | built and signed off by | result |
 |---|---|---|---|---|
-| 1.0 | db8982c | the block as frozen at RTL 2e0d9f6 | clean-1, `make signoff` in a clean clone of c254b32, which adds only the ECO's locked limits to db8982c, and again in clean-2 | SIGNOFF PASS, 29 checks |
-| 1.1 | 9c9fd9f | ECO 1: the three replay counters saturate at 0xFFFFFFFF instead of wrapping | clean-2, `make signoff` in a clean clone of f8a7b4e, moved to 9c9fd9f before its first sign-off | SIGNOFF PASS for `gsb` and `gsb_eco1` |
+| 1.0 | db8982c | the block as frozen at RTL 2e0d9f6 | clean-1, `make signoff` in a clean clone of c254b32, which adds only the ECO's locked limits to db8982c, again in clean-2 and in clean-3 | SIGNOFF PASS, 29 checks |
+| 1.1 | 9c9fd9f | ECO 1: the three replay counters saturate at 0xFFFFFFFF instead of wrapping | clean-2, `make signoff` in a clean clone of f8a7b4e, moved to 9c9fd9f before its first sign-off, and again in clean-3 | SIGNOFF PASS for `gsb` and `gsb_eco1` |
+| 1.2 | dada15d | the 1.0 GHz grade `gsb_1g0` of release 1.1's function, in release 1.0's outline and pins, beside releases 1.0 and 1.1 | clean-3, `make signoff` in a clean clone of 2e9f2c2, moved forward as `runs/runs.rst` records (clean-3) | SIGNOFF PASS for `gsb` (29 checks), `gsb_eco1` (30) and `gsb_1g0` (30) |
 
 Release 1.1 is release 1.0 with ECO 1 made on its final database. The released
-design (`rtl/`, `constraints/`, the flow up to the final database and
-`signoff/gsb.toml`) is not edited, so `make signoff` rebuilds and signs off
-release 1.0 first. ECO 1 is then made on that database from the patches in
-`eco/eco1/`, which `make` applies to a copy under `build/gsb_eco1/src`, and is
-signed off by `signoff/gsb_eco1.toml`, which has the same locked limits, a
-`[frozen]` table with release 1.0's final database as its start and its own
-goals on the frozen figures.
+design (`rtl/`, `constraints/gsb.sdc`, `signoff/gsb.toml`) is not edited, and
+the flow's stages changed only by a level selection (`LEVEL`, `gsb` unless
+set) and hook points that run nothing for release 1.0, so `make signoff`
+rebuilds and signs off release 1.0 first. ECO 1 is then made on that database
+from the patches in `eco/eco1/`, which `make` applies to a copy under
+`build/gsb_eco1/src`, and is signed off by `signoff/gsb_eco1.toml`, which has
+the same locked limits, a `[frozen]` table with release 1.0's final database
+as its start and its own goals on the frozen figures.
+
+Release 1.2 adds `gsb_1g0`, a level of its own built beside the two released
+levels: release 1.1's RTL (ECO 1's patches applied to a copy under
+`build/gsb_1g0/src`) synthesized and built at 1000 ps by the released stages
+with the setup, constraints and stage hooks of `flow/gsb_1g0` and
+`constraints/gsb_1g0.sdc`. Its outline, macro places and pins are read from
+release 1.0's floorplan, and `signoff/gsb_1g0.toml` holds the grade's locked
+limits and a `[frozen]` table that keeps release 1.0's ports, pins, pin order
+and outline.
 
 ## Status
 
-Both releases are signed off. In clean-2 the whole sign-off of release 1.0
-(`signoff run signoff/gsb.toml`) gave SIGNOFF PASS with 29 checks, and that of
-release 1.1 (`signoff run signoff/gsb_eco1.toml`) SIGNOFF PASS with 30
-checks, frozen among them, with `signoff/pending` empty and record passing
-against `runs/signoff.csv` for both names (reasons for the checks that do not
-apply are in `runs/signoff-clean-2.txt`). The project's own checks passed on
-both final databases: a pattern through each of the eight scan chains with no
-wrong bit, the four-state simulation on each release's RTL, and the target
-checks (SLVT share, no withdrawn macro), each also seen to fail on its bad
-input. The saturation proof passed on the patched counters and failed on the
-released ones and on each of its mutants. `runs/signoff.csv` was written by
-`signoff run --record` from whole runs of clean-1 and of ECO 1 on clean-1
-(run eco1-4). The final DEF files of clean-2 are byte for byte those of clean-1
-and eco1-4, for both releases. `make release` and `make release-eco1` (the
-release bars, with nothing open) then gave SIGNOFF PASS with 29 and 30 checks
-on clean-2's databases.
+The three levels were built and signed off in clean-3, the release run of
+release 1.2 (record clean-3 in `runs/runs.rst`, lines in
+`runs/signoff-clean-3.txt`). The whole sign-off of release 1.0
+(`signoff run signoff/gsb.toml`) gave SIGNOFF PASS with 29 checks, that of
+release 1.1 SIGNOFF PASS with 30 checks, and that of the grade
+(`signoff run signoff/gsb_1g0.toml`) SIGNOFF PASS with 30 checks, record among them, after a first whole run with `--record` that wrote its rows of `runs/signoff.csv` gave SIGNOFF PASS with 29, with `signoff/pending`
+empty. The project's own checks passed on all three final databases: a
+pattern through each of the eight scan chains with no wrong bit, the
+four-state simulation on each level's RTL, and the target checks (SLVT share,
+no withdrawn macro), each also seen to fail on its bad input. The SDC limits
+no clock slew, so the own clock-slew measurement does not apply. The
+saturation proof passed on the patched counters and failed on the released
+ones and on each of its mutants. `runs/signoff.csv` holds the figures of
+clean-1 (`gsb`), eco1-4 (`gsb_eco1`) and clean-3 (`gsb_1g0`), written by
+`signoff run --record`, and record passed for the released levels in
+clean-3.
 
-The hand-off views of both releases were built, checked and compared on the
-build of clean-1 and eco1-4, the same layouts (`runs/eco1-views-eco1-4.txt`): the abstract and
-the SDC files of release 1.1 are those of release 1.0, and the netlists, the
-SPEF files, the GDS and the timing models change (integration notes, Release
-1.1).
+The hand-off views of all three levels were built and checked on clean-3's
+databases (`make views`, `make eco1-views`, `make views-1g0`). Release 1.1's
+abstract and SDC files are release 1.0's (`runs/eco1-views-clean-3.txt`), and
+the grade's abstract is release 1.0's file while its constraints, netlists,
+parasitics, layout and timing models are its own (`runs/views-1g0-clean-3.txt`,
+integration notes, Release 1.2).
 
 ## Targets and measured results
 
-Every figure comes from clean-2, the whole `make signoff` of a clean clone of
-f8a7b4e (`runs/signoff-clean-2.txt`), unless the source names another run.
-Commit 9c9fd9f, to which the checkout was moved during the detailed route and
-before the first sign-off of that run, adds `runs/signoff.csv`, the goal on
-the rerouted nets, two ECO reports (the touched area and layers, a picture)
-and documents, and changes no stage's input, so every stage ran on the inputs
-of release 1.1. Release 1.0's figures in clean-2 are the same as in clean-1
-to the last digit.
+Every figure comes from clean-3 (`runs/signoff-clean-3.txt`, record clean-3 in
+`runs/runs.rst`) unless the source names another run. Release 1.0's figures
+in clean-3 are those of rebuild-1 to the last digit and differ from clean-1's
+and clean-2's in the tree stage's mirroring of one hold buffer (record
+clean-3). The grade's requirements are the specification's section The 1.0
+GHz grade.
 
-| target | required | release 1.0 | release 1.1 | source | state |
-|---|---|---|---|---|---|
-| setup at SS, 5% OCV, 33 ps uncertainty | slack >= 0 at 1111 ps | +3.9 ps func (store_line into a CAM entry gate), +65.8 ps shift | +3.4 ps func (the same path), +67.1 ps shift | sign-off | met |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +29.3, +16.9, +8.6 ps | +25.4, +16.9, +8.6 ps | sign-off | met |
-| port registers near the mean clock arrival | 5% (55.6 ps), 30 ps in the plan | 28.9 ps at SS, 17.2 ps at FF | 28.4 ps at SS, 17.0 ps at FF | sign-off | met |
-| clock slew | 60 ps | 36.5 ps at TT | 36.5 ps at TT | sign-off | met |
-| slew and capacitance | Liberty limits | 0 pins over; worst 288.1 ps against 320 ps, 18.2 fF against 23.0 fF | 0 pins over; worst 288.1 ps, 18.5 fF | sign-off | met |
-| port buffers | a buffer at every data port | 0 ports without | 0 ports without | sign-off | met |
-| DRC and LVS | no marker beyond a stock block's | pass, 0 router violations | pass, 0 router violations | sign-off (one DRC draw of 40 of 200 windows each) | met |
-| port budgets (445, 500, 555 ps) | as locked | sdc and constrained pass, output setup +288 ps at SS | sdc and constrained pass, output setup +287.7 ps at SS | sign-off | met |
-| load request to forwarded data | at most 6 cycles | 6 | 6 | bench `workload` | met |
-| fill bus | exactly 2 cycles | 2 | 2 | bench `workload` | met |
-| store rate, drain rate, load rate | 1.0, 0.5, 1.5 per cycle | 1.0, 0.5, 1.5 | 1.0, 0.5, 1.5 | bench `workload` | met |
-| replay counters | release 1.1: saturate at 0xFFFFFFFF | wrap (release 1.0's function) | saturate, proved for all three | `make formal-eco1` | met |
-| ECO 1 frozen | ports, pins, pin order, outline, clock tree, placement kept | not applicable | 0 changes; 357 cells added, 326 removed, none moved or resized, 1,130 nets rerouted | sign-off, frozen and goals | met |
-| SLVT share | at most 32% of cells | 0.8% (319 of 38,760 cells) | 0.8% (319 of 38,791 cells) | `make check-targets` | met |
-| static IR drop | within 3% per rail | VDD 2.25% (15.8 mV), VSS 1.96% | VDD 2.25% (15.8 mV), VSS 1.96% | sign-off | met (macro power is an estimate) |
-| power at the workload | reported | 140.2 mW at TT, 116.9 mW of it in the macros | 140.2 mW at TT, 116.9 mW of it in the macros | sign-off | estimate |
-| withdrawn macro | zero instances | 0 | 0 | `make check-targets` | met |
-| outline at RTL freeze | 52%, die 2:1, die area 18,100 to 18,200 um2 | 52.15%, 190.62 x 95.31 um (ratio 2.000), 18,168 um2 | the same outline | place-5, goals | met |
-| size | about 33,000 cells, at most 66,000 | 33,038 synthesized, 30,669 logic cells, 38,760 placed and 3,312 taps | 33,045 synthesized, 30,687 logic cells, 38,791 placed and 3,312 taps | sign-off | met |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% and 100%, 100% and 90% | pass, 98.5% and 98.0% (the three saturation branches are proved, not simulated), 100% and 90% | sign-off | met |
-| mutant survivors | a test for each | formal properties for 107 and 12, arguments for 104 and seed 11's 107 | the same, and the saturation proof for seed 1's mutant 2 (`tb/survivors.rst`) | `make formal`, `make formal-eco1` in CI | met for the default draws; 14 survivors of extra draws open |
-| scan chains | eight, every flop | 8 x 819 flip-flops, a pattern through each | the same | scan shift on each final database | met |
-| protocol models | exhaustive within five minutes | three models pass (26 s, 180 s, 118 s) | unchanged | `make model` | met |
-| sign-off | SIGNOFF PASS at every target | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | clean-2 | met |
+| target | required | release 1.0 | release 1.1 | release 1.2, `gsb_1g0` | source | state |
+|---|---|---|---|---|---|---|
+| setup at SS, 5% OCV, 33 ps uncertainty | slack >= 0 at 1111 ps (grade: 1000 ps), 10 ps aimed at for the grade | +8.5 ps func (store_line into a CAM entry gate), +64.9 ps shift | +6.0 ps func (the same path), +63.3 ps shift | +20.6 ps func (a CAM state register into the read address of `u_array1.u_word0`), +59.2 ps shift | sign-off | met, and the 10 ps aimed at |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, 10 ps aimed at for the grade | +29.3, +16.9, +9.6 ps | +29.3, +16.9, +9.5 ps | +10.8, +14.1, +6.9 ps | sign-off | met; 6.9 ps at FF is short of the 10 ps aimed at |
+| port registers near the mean clock arrival | 5% (55.6 ps, grade 50 ps), 30 ps in the plan | 29.5 ps at SS, 17.6 ps at FF | 28.0 ps at SS, 17.0 ps at FF | 36.0 ps at SS, 27.0 ps at FF | sign-off | met |
+| clock slew | 60 ps | 35.5 ps at TT | 35.7 ps at TT | 39.0 ps at TT | sign-off | met |
+| slew and capacitance | Liberty limits | 0 pins over; worst 284.4 ps against 320 ps, 18.1 fF against 23.0 fF | 0 pins over; worst 287.9 ps, 18.3 fF | 0 pins over | sign-off | met |
+| port buffers | a buffer at every data port | 0 ports without | 0 ports without | 0 ports without | sign-off | met |
+| DRC and LVS | no marker beyond a stock block's | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | sign-off (one DRC draw of 40 of 200 windows each) | met |
+| port budgets | 445, 500, 555 ps (grade: 400, 450, 500 ps) | sdc and constrained pass, output setup +286.8 ps at SS | sdc and constrained pass, output setup +289.2 ps at SS | sdc and constrained pass, output setup +140.2 ps at SS | sign-off | met |
+| load request to forwarded data | at most 6 cycles | 6 | 6 | 6 | bench `workload` | met |
+| fill bus | exactly 2 cycles | 2 | 2 | 2 | bench `workload` | met |
+| store rate, drain rate, load rate | 1.0, 0.5, 1.5 per cycle | 1.0, 0.5, 1.5 | 1.0, 0.5, 1.5 | 1.0, 0.5, 1.5 | bench `workload` | met |
+| replay counters | releases 1.1 and 1.2: saturate at 0xFFFFFFFF | wrap (release 1.0's function) | saturate, proved for all three | release 1.1's RTL, the same proof | `make formal-eco1` | met |
+| ECO 1 frozen | ports, pins, pin order, outline, clock tree, placement kept | not applicable | 0 changes; 357 cells added, 326 removed, none moved or resized, 1,132 nets rerouted | not applicable | sign-off, frozen and goals | met |
+| grade drop-in | release 1.0's ports, pins, pin order and outline, the same abstract | not applicable | not applicable | 0 changes to ports, pins, pin order and outline; the abstract is release 1.0's file | sign-off, frozen; `make views-1g0` | met |
+| SLVT share | at most 32% of cells | 0.8% (319 of 38,764 cells) | 0.8% (319 of 38,795 cells) | 1.1% (444 of 39,325 cells) | `make check-targets` | met |
+| static IR drop | within 3% per rail, 1.5 mW per macro (grade: 1.67 mW) | VDD 2.25% (15.8 mV), VSS 1.96% | VDD 2.25% (15.8 mV), VSS 1.96% | VDD 2.50% (17.5 mV), VSS 2.17% | sign-off | met (macro power is an estimate) |
+| power at the workload | reported (grade: at 1.0 GHz) | 140.2 mW at TT, 116.9 mW of it in the macros | 140.2 mW at TT, 116.9 mW of it in the macros | 155.9 mW at TT and 1.0 GHz, 129.6 mW of it in the macros | sign-off | estimate |
+| withdrawn macro | zero instances | 0 | 0 | 0 | `make check-targets` | met |
+| outline at RTL freeze | 52%, die 2:1, die area 18,100 to 18,200 um2 | 52.15%, 190.62 x 95.31 um (ratio 2.000), 18,168 um2 | the same outline | the same outline, read from release 1.0's floorplan | place-5, goals | met |
+| size | about 33,000 cells, at most 66,000 | 33,038 synthesized, 30,669 logic cells, 38,764 placed and 3,312 taps | 33,045 synthesized, 30,687 logic cells, 38,795 placed and 3,312 taps | 33,045 synthesized, 30,687 logic cells, 39,325 placed and 3,312 taps | sign-off | met |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% and 100%, 100% and 90% | pass, 98.5% and 98.0% (the three saturation branches are proved, not simulated), 100% and 90% | pass at 1000 ps, 98.5% and 98.0%, 100% and 90% | sign-off | met |
+| mutant survivors | a test for each | formal properties for 107 and 12, arguments for 104 and seed 11's 107 | the same, the saturation proof for seed 1's mutant 2, and properties for 13 survivors of the extra draws with an argument for the fourteenth (`tb/survivors.rst`) | release 1.1's | `make formal`, `make formal-eco1` in CI | met |
+| scan chains | eight, every flop | 8 x 819 flip-flops, a pattern through each | the same | 8 x 819 flip-flops, a pattern through each | scan shift on each final database | met |
+| protocol models | exhaustive within five minutes | three models pass (26 s, 180 s, 118 s) | unchanged | unchanged | `make model` | met |
+| sign-off | SIGNOFF PASS at every target | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | clean-3 | met |
 
 The planned size of about 48,000 cells was corrected at RTL freeze to the
 measured one, about 33,000 cells at `LINE_ENTRIES` = 64, and the locked cell
@@ -100,32 +112,52 @@ What is left, all outside the sign-off's verdict:
 
 - Power and IR drop are estimates, because the `fakeregfile_64x64` macros have
   only a typical timing view and the power that their Liberty states.
-- The margins are small: about 4 ps of setup at SS on the store compare and
-  8.6 ps of hold at FF in both releases. Flat timing at a chip top can read
-  hold inside a block a few ps worse than the block's own views do, so the top
-  should time the block flat at FF.
-- Clean builds of one commit do not always agree. clean-1 and clean-2 gave the
-  same figures, and rebuild-1 (a clean clone of 58e4c2c) gave +8.5 ps of
-  setup and 38,764 cells. All pass the sign-off; the cause was not looked for.
+- The margins of the released levels are small: 8.5 ps and 6.0 ps of setup at
+  SS on the store compare and 9.6 ps and 9.5 ps of hold at FF in clean-3.
+  Flat timing at a chip top can read hold inside a block a few ps worse than
+  the block's own views do, so the top should time the block flat at FF.
+- Clean builds of one commit do not always agree. clean-1 and clean-2 gave
+  +3.9 ps of setup and 38,760 cells, rebuild-1 and clean-3 +8.5 ps and 38,764
+  cells. The stage digests place the first difference in the tree stage, where
+  one hold buffer is mirrored the other way (record clean-3), and the released
+  scripts repeat clean-3's tree on clean-2's placement on this machine. Which
+  property of the machine decides that tie was not found. All pass the
+  sign-off and the record check.
 - The DRC deck checks 40 of the die's 200 windows in a draw. Four draws on
   release 1.0 (the default and seeds 1 to 3) covered 44.2% of the die, and
   seven draws on release 1.1 (the default and seeds 1 to 6, on the build of
   eco1-4, whose final DEF is clean-2's) covered 52.0% of the die and 87.1% of
-  the box that holds the changed cells, all passing. The rest of the die was not checked by the deck.
+  the box that holds the changed cells, all passing. The draws were not
+  repeated on clean-3's databases, and the rest of the die was not checked by
+  the deck. The grade was checked by the default draw alone.
 - No simulation reaches a saturated counter. The saturation is proved on
   `gsb_cfg_crossing` alone, from a free start state, with the clear taken from
   the crossing's own capture signals, so the ring-side path of a clear is
   covered only by the testbench.
 - ECO 1's route takes up every kept net with an M1 or M2 wire over a changed
-  cell. It routed again fill-bus nets that cross the changed region, whose
-  timing-model arcs moved by up to 57 ps, and two clock nets, which kept their
-  non-default rule. Like the routed repair, the route takes that rule off the
-  other clock nets while it runs.
-- Extra mutant draws (seeds 1 to 6 of the ECO configuration) left 14
-  survivors in logic that both releases share. They are listed as open in
-  `tb/survivors.rst` and have no test yet.
-- The views handed off for release 1.0 were those of release-2, the first
-  release database; the integration notes give its figures.
+  cell. On clean-3 it routed again fill-bus nets that cross the changed
+  region, whose timing-model arcs moved by up to 57 ps, and one clock net,
+  which kept its non-default rule. Like the routed repair, the route takes
+  that rule off the other clock nets while it runs.
+- The 14 survivors of the extra mutant draws are answered by formal
+  properties and one argument (`tb/survivors.rst`), which the sign-off's
+  mutants check does not count, since it counts only testbench runs.
+- The grade's hold at FF is +6.9 ps, short of the 10 ps aimed at. Its routed
+  repair reached +12.0 ps before its route, and the route of every signal net
+  that it needed to converge (record clean-3) lost 5.1 ps on the drain's line
+  buffer.
+- In the grade the `store_line` flip-flops, which launch early by design, sit
+  36.0 ps before the mean clock arrival at SS. The sign-off's bound of 5% of
+  the period (50 ps) is met and the plan's 30 ps is not.
+- The placer put the grade's first fill-bus stage in the east strip, not at
+  copy 0's inside edge as the specification plans, so the fill-bus inputs'
+  setup constraints in the grade's timing model are up to 171 ps larger than
+  release 1.0's at SS. The 500 ps budget is met.
+- clean-3 ran `make signoff` as its parts in one clone, with the checkout moved
+  forward for the grade's stages, and the grade's make was stopped once by a
+  mistaken signal while its detailed route ran on and finished (record
+  clean-3). Every stage of every level ran in that clone from an empty build
+  folder.
 
 ## RTL freeze and ECOs
 
@@ -154,7 +186,7 @@ table, and `make eco1` fails if the patch removed any other set.
 | `doc/spec.rst` | the specification: units, pipelines, memories, floorplan, clocking, budgets |
 | `doc/interface.rst` | ports, registers and cycle-level behaviour, the reference for verification |
 | `doc/design_review.rst` | the plan's review findings and what covers each |
-| `doc/integration.rst` | what the core and the chip top must provide, and what release 1.1 changes |
+| `doc/integration.rst` | what the core and the chip top must provide, and what releases 1.1 and 1.2 change |
 | `tb/survivors.rst` | the mutant survivors and the test or argument for each |
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 
@@ -167,7 +199,11 @@ database, the four-state simulation, the scan shift and target checks on the
 placed database, and the formal properties. For ECO 1 it runs the lock, design
 and bench checks of `signoff/gsb_eco1.toml` on the patched copy, the
 saturation proof, and the proof's and the removed-cell comparison's expected
-failures.
+failures. For the grade it runs the lock, design and bench checks of
+`signoff/gsb_1g0.toml`, the grade's flow through placement beside release
+1.0's, `signoff run --early` on its placed database, and the floorplan checks
+with release 1.0's outline and pins, each also on its bad inputs. The digest
+comparison's bad input runs too.
 
 `make place` runs the flow through detailed placement, stage by stage, and
 `make model` runs the protocol models. `make route eco final gds` continues
@@ -177,8 +213,14 @@ sign-off and the project's own checks on its final database (scan shift
 through every chain, the four-state simulation and the target checks), and
 then `make signoff-eco1`, which builds ECO 1 on that database (`make eco1`),
 runs its whole sign-off and the same own checks on its final database and
-patched RTL, and the saturation proof. A stage reruns only when the content of
-one of its inputs changes. `ROUTED_REPAIR=0` finishes release 1.0's routed
+patched RTL, and the saturation proof. Beside these it builds the grade
+(`make final-1g0`, at 6 threads while release 1.0 builds at 8), runs its whole
+sign-off and the same own checks (`make signoff-1g0`), and at the end writes
+the digest of every stage's output of each level with the machine and thread
+count (`make digests`, under `build/digests`), which
+`scripts/compare_digests.py` compares stage by stage. A stage reruns only when
+the content of one of its inputs changes. `make 1g0-STAGE` runs the grade to
+one stage, such as `make 1g0-global_route`. `ROUTED_REPAIR=0` finishes release 1.0's routed
 database without the routed repair (not the release).
 
 `make views` writes the hand-off views of release 1.0 under `build/gsb/views`
@@ -186,11 +228,12 @@ database without the routed repair (not the release).
 SPEF per corner, SDC per mode and the GDS), each checked on read-back, and
 `make eco1-views` writes those of release 1.1 under `build/gsb_eco1/views` and
 compares them with release 1.0's (`scripts/compare_views.py`, written to
-`changes.txt`). `make integration-figures` prints the figures of the
+`changes.txt`), and `make views-1g0` does the same for the grade, whose
+abstract must equal release 1.0's while its constraints may differ. `make integration-figures` prints the figures of the
 integration notes. `make formal` and `make formal-eco1` prove the formal
-properties, `make record` and `make record-eco1` write `runs/signoff.csv` from
-a passing run, and `make release` and `make release-eco1` apply the release
-bars.
+properties, `make record`, `make record-eco1` and `make record-1g0` write
+`runs/signoff.csv` from a passing run, and `make release`, `make release-eco1`
+and `make release-1g0` apply the release bars.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, SymbiYosys with Z3,
