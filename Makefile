@@ -21,6 +21,8 @@ endif
 LEVEL ?= gsb
 export LEVEL
 LEVEL_FILES := $(if $(filter-out gsb,$(LEVEL)),flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL).sdc))
+# the route slot of the level's detailed routes (scripts/route_slot.sh): the compact outline has one of its own
+ROUTE_SLOT := $(if $(filter gsb_cpt,$(LEVEL)),compact,released)
 # a hook file of a derivative level is an input of its own stage alone
 level_hook = $(if $(filter-out gsb,$(LEVEL)),$(wildcard flow/$(LEVEL)/$(1).tcl))
 
@@ -115,7 +117,7 @@ global_route: $(BLOCK_DIR)/5_grt.odb
 
 $(eval $(call stage_hash,route,$(BLOCK_DIR)/5_grt.odb $(SESSION) flow/stages/route.tcl $(call level_hook,route)))
 $(BLOCK_DIR)/5_route.odb: $(BLOCK_DIR)/hash/route
-	$(call run_stage,5_route,scripts/route_slot.sh $(OPENROAD) flow/stages/route.tcl)
+	$(call run_stage,5_route,ROUTE_SLOT_NAMES="$(ROUTE_SLOT)" scripts/route_slot.sh $(OPENROAD) flow/stages/route.tcl)
 route: $(BLOCK_DIR)/5_route.odb
 
 # repair with extracted parasitics on the routed database, and route the changed nets again
@@ -132,7 +134,7 @@ $(BLOCK_DIR)/5_eco.guide $(BLOCK_DIR)/5_eco_nets.txt $(BLOCK_DIR)/5_eco_cells.tx
 $(eval $(call stage_hash,eco_route,$(BLOCK_DIR)/5_eco_place.odb $(BLOCK_DIR)/5_eco.guide $(BLOCK_DIR)/5_eco_nets.txt \
   $(BLOCK_DIR)/5_eco_cells.txt $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl flow/stages/eco_route.tcl $(call level_hook,eco_route)))
 $(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/hash/eco_route
-	$(call run_stage,5_eco,CORNERS="$(HOLD_CORNERS)" scripts/route_slot.sh $(OPENROAD) flow/stages/eco_route.tcl)
+	$(call run_stage,5_eco,CORNERS="$(HOLD_CORNERS)" ROUTE_SLOT_NAMES="$(ROUTE_SLOT)" scripts/route_slot.sh $(OPENROAD) flow/stages/eco_route.tcl)
 eco: $(BLOCK_DIR)/5_eco.odb
 
 # fill, final database and extracted timing

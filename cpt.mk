@@ -47,10 +47,11 @@ final-cpt: $(CPT_INPUTS)
 cpt-%: $(CPT_INPUTS)
 	$(CPT_MAKE) $*
 
-# the abstract has a new size and pin positions, and the written constraints name this layout's own reference pins
-views-cpt: final-cpt views
+# compared with release 1.1's views, whose function the level has: the abstract has a new size and pin positions,
+# and the written constraints name this layout's own reference pins
+views-cpt: final-cpt eco1-views
 	$(CPT_MAKE) views
-	python3 scripts/compare_views.py --new-outline --new-constraints $(VIEW_DIR) $(CPT_DIR)/views | tee $(CPT_DIR)/views/changes.txt
+	python3 scripts/compare_views.py --new-outline --new-constraints $(ECO1_VIEWS) $(CPT_DIR)/views | tee $(CPT_DIR)/views/changes.txt
 
 # function checks and the early sign-off of the placed level, for CI
 bench-cpt: $(CPT_SRC)/applied

@@ -63,7 +63,7 @@ $(ECO1_DIR)/5_eco.guide $(ECO1_DIR)/5_eco_nets.txt $(ECO1_DIR)/5_eco_cells.txt $
 $(eval $(call eco1_hash,route,$(ECO1_DIR)/5_eco_place.odb $(ECO1_DIR)/5_eco.guide $(ECO1_DIR)/5_eco_nets.txt \
   $(ECO1_DIR)/5_eco_cells.txt $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl flow/stages/eco_route.tcl))
 $(ECO1_DIR)/5_eco.odb: $(ECO1_DIR)/hash/route
-	$(call eco1_stage,5_eco,CORNERS="$(HOLD_CORNERS)" BUILD_DIR=$(ECO1_DIR) scripts/route_slot.sh $(OPENROAD) \
+	$(call eco1_stage,5_eco,CORNERS="$(HOLD_CORNERS)" BUILD_DIR=$(ECO1_DIR) ROUTE_SLOT_NAMES="$(ROUTE_SLOT)" scripts/route_slot.sh $(OPENROAD) \
 	  flow/stages/eco_route.tcl)
 
 # fill, final database and extraction, with the released final stage

@@ -49,7 +49,8 @@ test-targets: $(TARGET_DB)
 
 # the whole sign-off: every stage to the layout stream, the command, then the own checks on the final layout
 # release 1.0 first, then ECO 1 on its final database, with the 1.0 GHz grade and the compact outline built beside
-# them, and the digest of every stage's output. two detailed routes run at a time (scripts/route_slot.sh)
+# them, and the digest of every stage's output. at most two detailed routes run at a
+# time, one of a released level and one of the compact outline (scripts/route_slot.sh)
 signoff:
 	$(MAKE) -j3 signoff-released signoff-1g0 signoff-cpt
 	$(MAKE) digests

@@ -247,7 +247,8 @@ patched RTL, and the saturation proof. Beside these it builds the grade
 (`make final-1g0`, at 6 threads while release 1.0 builds at 8) and the compact
 outline (`make final-cpt`, at 6 threads), runs the whole sign-off and the same
 own checks of each (`make signoff-1g0`, `make signoff-cpt`), lets at most two
-detailed routes run at a time (`scripts/route_slot.sh`), and at the end writes
+detailed routes run at a time, one of a released level and one of the compact
+outline, whose chain of stages is the longest (`scripts/route_slot.sh`), and at the end writes
 the digest of every stage's output of each level with the machine and thread
 count (`make digests`, under `build/digests`), which
 `scripts/compare_digests.py` compares stage by stage. A stage reruns only when
