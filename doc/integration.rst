@@ -600,8 +600,12 @@ The top changes the following.
   and over the macro columns they stand at 3.6 um. Any M8 strap pair that
   crosses the band lands on every pin of its net, as for release 1.0.
 - The block draws release 1.1's current from 87% of the area, so the top's
-  grid above it carries a higher current density. The block's own drop is
-  given with its sign-off.
+  grid above it carries a higher current density. On the final database of
+  run eco-cpt-3, which is not signed off, the sign-off's static analysis
+  read the block's own drop at 1.879% on VDD (13.2 mV, at
+  ``u_array1.u_word2``) and 1.781% on VSS, against 2.25% and 1.96% for
+  release 1.0, since the M5 and M7 straps stand three times as close over
+  the macros.
 
 Hand-off views
 --------------

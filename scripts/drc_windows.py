@@ -77,6 +77,11 @@ for folder in arguments[1:]:
     checked |= windows
     print(f"{folder}: {len(clips)} windows, {new} not checked before, {100.0 * draw.area() / scale ** 2 / die.area():.1f}% of the die")
 
+# map of the windows, north row first: # checked by a draw, . never checked
+print("windows checked, north row first (# checked, . not):")
+for row in reversed(range(rows)):
+    print("    " + "".join("#" if (column, row) in checked else "." for column in range(columns)))
+
 share = 100.0 * covered.area() / scale ** 2 / die.area()
 print(f"{len(arguments) - 1} draws cover {share:.1f}% of the die, {100.0 - share:.1f}% unchecked")
 window_share = 100.0 * len(checked) / len(window_box)

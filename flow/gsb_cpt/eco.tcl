@@ -8,14 +8,15 @@ repair_timing -hold -hold_margin 15 -verbose
 unset_dont_use $slvt_cells
 apply_dont_use
 
-# every signal net is routed again
+# every net is routed again, the clock tree's too
 # a route of the 1,318 nets that the repair touched held at nine violations against the kept wires in the CAM and
-# then grew (run eco-cpt-1), as the grade's did, so every net but the clock tree's counts as touched and the route
-# starts again from the guides. the clock nets keep their wires, so the tree's timing stays as routed
+# then grew (run eco-cpt-1), and a route of every signal net with the clock tree's wires kept held at 30 violations
+# from its eighth iteration (eco-cpt-2), as no net could move round the kept clock wires there. so every net counts as
+# touched and the route starts again from the guides, as the level's trial detailed route did, which converged
+# (route-cpt-1). the clock nets are routed again with their non-default rule, and the repair's hold margin covers
+# the change of the tree's wires
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    dict unset pins_before [$net getName]
-  }
+  dict unset pins_before [$net getName]
 }
 
 # placement regions

@@ -99,18 +99,29 @@ if {$pin_count != $port_count} {
 # supply straps
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set strap_report {}
+# the straps stand at the planned pitch, or, in a level with straps macro_strap_density times as close over its
+# macros, at whole multiples of that finer pitch up to the planned one
+set fine_pitch [expr {round($m7_strap_pitch * $dbu / ([info exists macro_strap_density] ? $macro_strap_density : 1))}]
 foreach net {VDD VSS} {
   if {![dict exists $supply_straps $net]} {
     lappend problems "$net has no pin on $supply_layer"
     continue
   }
   set positions [lsort -integer [dict get $supply_straps $net]]
-  set pitches [lsort -unique [lmap left [lrange $positions 0 end-1] right [lrange $positions 1 end] {expr {$right - $left}}]]
-  if {[llength $pitches] != 1 || [lindex $pitches 0] != round($m7_strap_pitch * $dbu)} {
-    lappend problems "$net straps at pitches [lmap pitch $pitches {expr {double($pitch) / $dbu}}] um, planned $m7_strap_pitch um"
+  set pitches [lsort -integer -unique [lmap left [lrange $positions 0 end-1] right [lrange $positions 1 end] {expr {$right - $left}}]]
+  set planned [expr {round($m7_strap_pitch * $dbu)}]
+  set wrong {}
+  foreach pitch $pitches {
+    if {$pitch % $fine_pitch != 0 || $pitch > $planned} {
+      lappend wrong $pitch
+    }
   }
-  lappend strap_report [format "%s %d straps on %s at %.2f um from x %.3f um" $net [llength $positions] $supply_layer \
-    $m7_strap_pitch [expr {double([lindex $positions 0]) / $dbu}]]
+  if {[llength $wrong]} {
+    lappend problems "$net straps at pitches [lmap pitch $pitches {expr {double($pitch) / $dbu}}] um, planned\
+      $m7_strap_pitch um[expr {$fine_pitch != $planned ? " and [expr {double($fine_pitch) / $dbu}] um over the macros" : ""}]"
+  }
+  lappend strap_report [format "%s %d straps on %s at %s um from x %.3f um" $net [llength $positions] $supply_layer \
+    [join [lmap pitch $pitches {format %.2f [expr {double($pitch) / $dbu}]}] /] [expr {double([lindex $positions 0]) / $dbu}]]
 }
 
 # obstructions

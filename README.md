@@ -73,27 +73,43 @@ integration notes, Release 1.2).
 `gsb_cpt` puts release 1.1's function at 0.9 GHz, with release 1.0's ports on
 the same edges in the same order, into a die of 178.20 x 89.10 um (15,878 um2
 against the limit of 15,900 um2, ratio 2.000, 60.07% of the core at
-synthesis). It is built by the released stages with `flow/gsb_cpt` and
-`cpt.mk` and judged by `signoff/gsb_cpt.toml`. It is not signed off: no whole
-sign-off run has been made on it.
+synthesis, 70.0% placed). It is built by the released stages with
+`flow/gsb_cpt` and `cpt.mk` and judged by `signoff/gsb_cpt.toml`. **It is not
+signed off.** Release 1.3 has not been made.
 
 Four floorplans were judged through the global route (records fp-cpt-1 to
 fp-cpt-4 in `runs/runs.rst`). Columns of two macros with a corridor of rows
 did not route, nor did release 1.0's grid over three-high columns. The chosen
 floorplan keeps release 1.0's three-high columns, keeps one M6 strap pair in
 three over the macros for the signals that cross them, and makes the M5 and M7
-straps three times as dense there. Its global route has no overflow, its drop
-before sign-off reads 1.9% by the project's own estimate
-(`scripts/ir_estimate.tcl`, which is not the sign-off's check), and its trial
-detailed route converged to no violation (route-cpt-1), so the outline is
-accepted. The extraction of that route read -80.9 ps of setup at SS on the
-store compare into the CAM entry gates, and the routed repair brought it to
-+16.9 ps of setup and +15.0 ps of hold at FF before its own route, whose
-route of the touched nets came down to 9 violations and was stopped as not
-converging (eco-cpt-1). The
-final database, the whole sign-off, the views and release 1.3's single
-`make signoff`, which now builds all four levels with at most two detailed
-routes at a time, are still to be run.
+straps three times as dense there. Its global route has no overflow and its
+trial detailed route converged to no violation (route-cpt-1), so the outline
+is accepted.
+
+The routed repair on that route's extraction reaches +16.9 ps of setup at SS
+and +15.0 ps of hold at FF. A route of only the touched nets (eco-cpt-1), or
+of every signal net with the clock wires kept (eco-cpt-2), held at 9 and 30
+violations and was stopped. A route of every net, clock nets too, converged
+in nine iterations (eco-cpt-3), and the whole sign-off of that final database
+(`build/signoff/gsb_cpt-eco3`) gave SIGNOFF FAIL with 27 checks passed:
+
+- slack: setup at SS -20.3 ps on 8 endpoints, the store compare into the CAM
+  entry gates, whose store-line wires the route of every net lengthened;
+  hold at FF +9.4 ps;
+- electrical: 10 to 15 scan-enable pins of one CAM entry at 333 to 341 ps
+  against the 320 ps slew limit;
+- record: `runs/signoff.csv` has no row of the level until it passes.
+
+Each stands in `signoff/pending` under `gsb_cpt`. The IR drop passed at
+1.879% (VDD) and 1.781% (VSS), DRC, LVS and frozen passed, and the project's
+own checks passed on the final database (scan shift through all eight chains,
+four-state simulation, SLVT 0.8%, no withdrawn macro). The fix planned for
+both misses is a second round of the routed repair on the routed database
+that routes only what it touches; its first try stopped in the incremental
+global route (RSZ-0074, eco-cpt-3), and it is not in the flow. `make signoff`
+builds all four levels with at most two detailed routes at a time, one of a
+released level and one of the compact outline. With those rows `gsb_cpt`'s
+sign-off reads SIGNOFF OPEN, which is not a sign-off.
 
 ## Targets and measured results
 
