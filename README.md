@@ -128,7 +128,7 @@ GHz grade.
 | clock slew | 60 ps | 35.5 ps at TT | 35.7 ps at TT | 39.0 ps at TT | sign-off | met |
 | slew and capacitance | Liberty limits | 0 pins over; worst 284.4 ps against 320 ps, 18.1 fF against 23.0 fF | 0 pins over; worst 287.9 ps, 18.3 fF | 0 pins over | sign-off | met |
 | port buffers | a buffer at every data port | 0 ports without | 0 ports without | 0 ports without | sign-off | met |
-| DRC and LVS | no marker beyond a stock block's | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | sign-off; eleven DRC draws a level on clean-3 checked 130, 129 and 133 of 200 windows (drc-1) | met in every draw; 90% of the windows not reached |
+| DRC and LVS | no marker beyond a stock block's | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | sign-off; DRC draws on clean-3 checked 174 of 200 windows of release 1.0 in 65 draws (drc-2), and 129 and 133 of 200 of releases 1.1 and 1.2 in eleven draws each (drc-1) | met in every draw; 90% of the windows not reached (pending `drc_windows`) |
 | port budgets | 445, 500, 555 ps (grade: 400, 450, 500 ps) | sdc and constrained pass, output setup +286.8 ps at SS | sdc and constrained pass, output setup +289.2 ps at SS | sdc and constrained pass, output setup +140.2 ps at SS | sign-off | met |
 | load request to forwarded data | at most 6 cycles | 6 | 6 | 6 | bench `workload` | met |
 | fill bus | exactly 2 cycles | 2 | 2 | 2 | bench `workload` | met |
