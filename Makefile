@@ -126,7 +126,7 @@ $(BLOCK_DIR)/5_route.spef: $(BLOCK_DIR)/hash/route_spef
 	$(call run_stage,5_route_spef,$(OPENROAD) flow/stages/route_spef.tcl)
 
 $(eval $(call stage_hash,eco,$(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route.spef $(SESSION) flow/lib/scan.tcl \
-  flow/lib/clocks.tcl flow/stages/eco.tcl $(call level_hook,eco)))
+  flow/lib/clocks.tcl flow/lib/eco.tcl flow/stages/eco.tcl $(call level_hook,eco)))
 $(BLOCK_DIR)/5_eco_place.odb: $(BLOCK_DIR)/hash/eco
 	$(call run_stage,5_eco_place,CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/stages/eco.tcl)
 $(BLOCK_DIR)/5_eco.guide $(BLOCK_DIR)/5_eco_nets.txt $(BLOCK_DIR)/5_eco_cells.txt: $(BLOCK_DIR)/5_eco_place.odb
@@ -135,12 +135,35 @@ $(eval $(call stage_hash,eco_route,$(BLOCK_DIR)/5_eco_place.odb $(BLOCK_DIR)/5_e
   $(BLOCK_DIR)/5_eco_cells.txt $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl flow/stages/eco_route.tcl $(call level_hook,eco_route)))
 $(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/hash/eco_route
 	$(call run_stage,5_eco,CORNERS="$(HOLD_CORNERS)" ROUTE_SLOT_NAMES="$(ROUTE_SLOT)" scripts/route_slot.sh $(OPENROAD) flow/stages/eco_route.tcl)
-eco: $(BLOCK_DIR)/5_eco.odb
+$(BLOCK_DIR)/5_eco.spef: $(BLOCK_DIR)/5_eco.odb
+
+# the compact outline's second round of the routed repair (flow/gsb_cpt/eco2.tcl), on the first round's routed and
+# extracted database: threshold-voltage swaps for setup and hold, and buffers for slew, whose nets alone are routed
+# again, at most 20 iterations an attempt
+ECO_LAST := $(if $(filter gsb_cpt,$(LEVEL)),5_eco2,5_eco)
+ifeq ($(ECO_LAST),5_eco2)
+$(eval $(call stage_hash,eco2_swaps,$(BLOCK_DIR)/5_eco.odb $(BLOCK_DIR)/5_eco.spef $(SESSION) flow/lib/scan.tcl \
+  flow/lib/clocks.tcl flow/lib/eco.tcl flow/gsb_cpt/eco2.tcl))
+$(BLOCK_DIR)/5_eco2_swaps.txt: $(BLOCK_DIR)/hash/eco2_swaps
+	$(call run_stage,5_eco2_swaps,CORNERS="$(HOLD_CORNERS)" ECO2_STEP=swaps $(OPENROAD) flow/gsb_cpt/eco2.tcl)
+$(eval $(call stage_hash,eco2,$(BLOCK_DIR)/5_eco.odb $(BLOCK_DIR)/5_eco.spef $(BLOCK_DIR)/5_eco2_swaps.txt $(SESSION) \
+  flow/lib/scan.tcl flow/lib/clocks.tcl flow/lib/eco.tcl flow/gsb_cpt/eco2.tcl))
+$(BLOCK_DIR)/5_eco2_place.odb: $(BLOCK_DIR)/hash/eco2
+	$(call run_stage,5_eco2_place,CORNERS="$(HOLD_CORNERS)" ECO2_STEP=place $(OPENROAD) flow/gsb_cpt/eco2.tcl)
+$(BLOCK_DIR)/5_eco2.guide $(BLOCK_DIR)/5_eco2_nets.txt $(BLOCK_DIR)/5_eco2_cells.txt: $(BLOCK_DIR)/5_eco2_place.odb
+
+$(eval $(call stage_hash,eco2_route,$(BLOCK_DIR)/5_eco2_place.odb $(BLOCK_DIR)/5_eco2.guide $(BLOCK_DIR)/5_eco2_nets.txt \
+  $(BLOCK_DIR)/5_eco2_cells.txt $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl flow/stages/eco_route.tcl))
+$(BLOCK_DIR)/5_eco2.odb: $(BLOCK_DIR)/hash/eco2_route
+	$(call run_stage,5_eco2,CORNERS="$(HOLD_CORNERS)" ECO_OUT=5_eco2 ECO_ROUTE_ITERATIONS=20 \
+	  ROUTE_SLOT_NAMES="$(ROUTE_SLOT)" scripts/route_slot.sh $(OPENROAD) flow/stages/eco_route.tcl)
+endif
+eco: $(BLOCK_DIR)/$(ECO_LAST).odb
 
 # fill, final database and extracted timing
 # ROUTED_REPAIR=0 finishes the routed database without the repair, whose route does not converge on route-4
 ROUTED_REPAIR ?= 1
-FINAL_SOURCE := $(if $(filter 1,$(ROUTED_REPAIR)),5_eco.odb,5_route.odb)
+FINAL_SOURCE := $(if $(filter 1,$(ROUTED_REPAIR)),$(ECO_LAST).odb,5_route.odb)
 $(eval $(call stage_hash,final,$(BLOCK_DIR)/$(FINAL_SOURCE) $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl \
   flow/stages/final.tcl $(call level_hook,final)))
 $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/hash/final

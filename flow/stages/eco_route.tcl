@@ -2,16 +2,25 @@ source flow/lib/session.tcl
 source flow/lib/scan.tcl
 source flow/lib/clocks.tcl
 
+# the routed repair's output name: 5_eco by default, or that of a level's second round (ECO_OUT=5_eco2)
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_eco"}]
+# a level may bound the router's iterations in each attempt (ECO_ROUTE_ITERATIONS), so that a route held at a few
+# violations reaches its next attempt, which routes their nets again from the guides
+set route_limit {}
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+  set route_limit [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+}
+
 # the route of the routed repair: only the nets that the repair changed are routed, from the guides of the
 # incremental global route; every other net keeps the wires of the detailed route
-read_db $build_dir/5_eco_place.odb
+read_db $build_dir/${eco_out}_place.odb
 set ::clock_tree_built 1
 read_constraints func
 set_estimate_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set rerouted_nets {}
-set handle [open $build_dir/5_eco_nets.txt]
+set handle [open $build_dir/${eco_out}_nets.txt]
 foreach name [split [string trim [read $handle]] \n] {
   if {[$block findNet $name] eq "NULL"} {
     error "$name, a net to route again, is not in the database"
@@ -29,7 +38,7 @@ puts "[dict size $rerouted_nets] nets to route again"
 set dbu [$block getDbUnitsPerMicron]
 set clearance [expr {round(0.054 * $dbu)}]
 set boxes {}
-set handle [open $build_dir/5_eco_cells.txt]
+set handle [open $build_dir/${eco_out}_cells.txt]
 foreach name [split [string trim [read $handle]] \n] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -125,7 +134,7 @@ puts "[llength $boxes] cells changed, $over nets over them routed again too"
 foreach net [$block getNets] {
   $net clearGuides
 }
-read_guides $build_dir/5_eco.guide
+read_guides $build_dir/$eco_out.guide
 # the detailed router routes again every net that has a guide, so only the changed nets keep theirs. a pin can be
 # left without an access point (DRT-1231), which stops it, and violations can be left: either way the nets named are
 # added to the changed ones, lose their wires and get their guides back, and the route starts again, at most three
@@ -170,8 +179,8 @@ for {set attempt 1} {1} {incr attempt} {
   puts "attempt $attempt: [dict size $ndr_rules] nets with a non-default rule, $kept_without_rule of them kept as routed"
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -output_maze $build_dir/logs/5_eco_maze.log \
-      -verbose 1
+    detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt -output_maze $build_dir/logs/${eco_out}_maze.log \
+      -verbose 1 {*}$route_limit
   } message]
   set log [utl::teeStringEnd]
 
@@ -193,11 +202,11 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
   } else {
-    set again [drc_nets $build_dir/reports/5_eco_drc.rpt]
+    set again [drc_nets $build_dir/reports/${eco_out}_drc.rpt]
     if {![llength $again]} break
   }
   if {$attempt == 3} {
-    error "detailed routing left violations after $attempt attempts, listed in $build_dir/reports/5_eco_drc.rpt"
+    error "detailed routing left violations after $attempt attempts, listed in $build_dir/reports/${eco_out}_drc.rpt"
   }
 
   set added 0
@@ -214,20 +223,20 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  read_guides $build_dir/5_eco.guide
+  read_guides $build_dir/$eco_out.guide
 }
 dict for {name rule} $ndr_rules {
   [$block findNet $name] setNonDefaultRule $rule
 }
-check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt
+check_antennas -report_file $build_dir/reports/${eco_out}_antennas.rpt
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
-set handle [open $build_dir/reports/5_eco_drc.rpt]
+set handle [open $build_dir/reports/${eco_out}_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 if {$violations} {
-  error "detailed routing left $violations DRC violations, listed in $build_dir/reports/5_eco_drc.rpt"
+  error "detailed routing left $violations DRC violations, listed in $build_dir/reports/${eco_out}_drc.rpt"
 }
 
 set counts [cell_counts]
@@ -237,19 +246,19 @@ if {$slvt_pct > $slvt_limit_pct} {
 }
 
 # extraction rewrites the routed wires and drops the router's patches, so the database is written first
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$eco_out.odb
 
 # extracted timing of the routed repair
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
+write_spef $build_dir/$eco_out.spef
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $build_dir/5_eco.spef
+  read_spef -corner $corner $build_dir/$eco_out.spef
 }
 foreach net [$block getNets] {
   $net destroyParasitics
 }
-report_stage 5_eco
-report_clock_figures 5_eco
-report_corner_slacks 5_eco
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $build_dir/reports/5_eco.rpt
+report_stage $eco_out
+report_clock_figures $eco_out
+report_corner_slacks $eco_out
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $build_dir/reports/$eco_out.rpt
