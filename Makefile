@@ -139,7 +139,8 @@ $(BLOCK_DIR)/5_eco.spef: $(BLOCK_DIR)/5_eco.odb
 
 # the compact outline's second round of the routed repair (flow/gsb_cpt/eco2.tcl), on the first round's routed and
 # extracted database: threshold-voltage swaps for setup and hold, and buffers for slew, whose nets alone are routed
-# again, at most 20 iterations an attempt
+# again, at most 20 iterations an attempt, an attempt that names no new net widening the next to the nets within 1 um
+# of its violations
 ECO_LAST := $(if $(filter gsb_cpt,$(LEVEL)),5_eco2,5_eco)
 ifeq ($(ECO_LAST),5_eco2)
 $(eval $(call stage_hash,eco2_swaps,$(BLOCK_DIR)/5_eco.odb $(BLOCK_DIR)/5_eco.spef $(SESSION) flow/lib/scan.tcl \
@@ -155,7 +156,7 @@ $(BLOCK_DIR)/5_eco2.guide $(BLOCK_DIR)/5_eco2_nets.txt $(BLOCK_DIR)/5_eco2_cells
 $(eval $(call stage_hash,eco2_route,$(BLOCK_DIR)/5_eco2_place.odb $(BLOCK_DIR)/5_eco2.guide $(BLOCK_DIR)/5_eco2_nets.txt \
   $(BLOCK_DIR)/5_eco2_cells.txt $(SESSION) flow/lib/scan.tcl flow/lib/clocks.tcl flow/stages/eco_route.tcl))
 $(BLOCK_DIR)/5_eco2.odb: $(BLOCK_DIR)/hash/eco2_route
-	$(call run_stage,5_eco2,CORNERS="$(HOLD_CORNERS)" ECO_OUT=5_eco2 ECO_ROUTE_ITERATIONS=20 \
+	$(call run_stage,5_eco2,CORNERS="$(HOLD_CORNERS)" ECO_OUT=5_eco2 ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_NEIGHBOURS_UM=1 \
 	  ROUTE_SLOT_NAMES="$(ROUTE_SLOT)" scripts/route_slot.sh $(OPENROAD) flow/stages/eco_route.tcl)
 endif
 eco: $(BLOCK_DIR)/$(ECO_LAST).odb

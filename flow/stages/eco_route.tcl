@@ -10,6 +10,11 @@ set route_limit {}
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
   set route_limit [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 }
+# and may widen an attempt that named no net not already routed again (ECO_ROUTE_NEIGHBOURS_UM): the next attempt
+# then routes again the nets whose wires lie within that distance of each violation too, since a violation against a
+# special net or a kept wire leaves the router the same choices in every attempt (eco-cpt-4: one M3 spacing
+# violation against a VDD via stack held through twenty iterations of the first attempt)
+set neighbours_um [expr {[info exists ::env(ECO_ROUTE_NEIGHBOURS_UM)] ? $::env(ECO_ROUTE_NEIGHBOURS_UM) : ""}]
 
 # the route of the routed repair: only the nets that the repair changed are routed, from the guides of the
 # incremental global route; every other net keeps the wires of the detailed route
@@ -78,8 +83,9 @@ proc overlaps {x0 y0 x1 y1 bins} {
   return 0
 }
 
-# the wire's segments on M1 and M2 and its vias whose lower layer is M1 or M2, tested against the changed cells
-proc wire_over_boxes {wire bins} {
+# the wire's segments on M1 and M2 and its vias whose lower layer is M1 or M2, tested against the changed cells, or
+# with layers "" every segment and via of the wire
+proc wire_over_boxes {wire bins {layers {M1 M2}}} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set layer ""
@@ -95,7 +101,7 @@ proc wire_over_boxes {wire bins} {
       set last ""
     } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-      if {$layer in {M1 M2}} {
+      if {$layers eq "" || $layer in $layers} {
         set from [expr {$last eq "" ? $point : $last}]
         lassign $from xa ya
         lassign $point xb yb
@@ -107,7 +113,7 @@ proc wire_over_boxes {wire bins} {
       set last $point
     } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
       set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-      if {[[$via getBottomLayer] getName] in {M1 M2} && $last ne ""} {
+      if {($layers eq "" || [[$via getBottomLayer] getName] in $layers) && $last ne ""} {
         lassign $last x y
         if {[overlaps $x $y $x $y $bins]} {
           return 1
@@ -217,6 +223,39 @@ for {set attempt 1} {1} {incr attempt} {
     incr added
   }
   puts "attempt $attempt: [llength $again] nets named, $added of them routed again from now on"
+  if {!$added && $neighbours_um ne "" && !$failed} {
+    set reach [expr {round($neighbours_um * $dbu)}]
+    set handle [open $build_dir/reports/${eco_out}_drc.rpt]
+    set report [read $handle]
+    close $handle
+    set bins {}
+    set found 0
+    foreach {match x0 y0 x1 y1} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+      set box [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+        [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+      lassign $box bx0 by0 bx1 by1
+      for {set i [expr {$bx0 / $bin}]} {$i <= $bx1 / $bin} {incr i} {
+        for {set j [expr {$by0 / $bin}]} {$j <= $by1 / $bin} {incr j} {
+          dict lappend bins $i,$j $box
+        }
+      }
+      incr found
+    }
+    if {$found != [regexp -all -line {^violation type:} $report]} {
+      error "the violations of $build_dir/reports/${eco_out}_drc.rpt do not each have one box"
+    }
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $rerouted_nets [$net getName]]} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      if {[wire_over_boxes $wire $bins ""]} {
+        dict set rerouted_nets [$net getName] 1
+        incr added
+      }
+    }
+    puts "attempt $attempt: $added nets within $neighbours_um um of the $found violations routed again from now on"
+  }
   foreach net [$block getNets] {
     $net clearGuides
     if {[dict exists $rerouted_nets [$net getName]] && [$net getWire] ne "NULL"} {

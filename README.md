@@ -102,14 +102,25 @@ in nine iterations (eco-cpt-3), and the whole sign-off of that final database
 
 Each stands in `signoff/pending` under `gsb_cpt`. The IR drop passed at
 1.879% (VDD) and 1.781% (VSS), DRC, LVS and frozen passed, and the project's
-own checks passed on the final database (scan shift through all eight chains,
-four-state simulation, SLVT 0.8%, no withdrawn macro). The fix planned for
-both misses is a second round of the routed repair on the routed database
-that routes only what it touches; its first try stopped in the incremental
-global route (RSZ-0074, eco-cpt-3), and it is not in the flow. `make signoff`
+own checks passed on that final database (scan shift through all eight
+chains, four-state simulation, SLVT 0.8%, no withdrawn macro).
+
+A second round of the routed repair (`flow/gsb_cpt/eco2.tcl`, record
+eco-cpt-4) works on the first round's routed and extracted database and
+routes again only what it touches: threshold-voltage swaps for setup at SS
+and hold at FF, which keep every cell's wires, found in one session and made
+before the incremental global route of the next, and buffers in front of the
+far loads of each net over the slew limit. In clean-4, a clean clone of
+5d00ca2 on a new machine, the first round read -15.9 ps of setup at SS and
++13.2 ps of hold at FF after its route, and the second round's swaps took
+setup at SS to +16.3 ps. The route of the second round's nets held at one
+M3 spacing violation against a VDD via stack, and a widened next attempt
+(every net within 1 um of the violation routed again) left 594 violations
+after its third attempt, so the level's final database is not built and
+`make signoff` stops there for `gsb_cpt`. The README's figures for the
+level stay those of eco-cpt-3 until it is. `make signoff`
 builds all four levels with at most two detailed routes at a time, one of a
-released level and one of the compact outline. With those rows `gsb_cpt`'s
-sign-off reads SIGNOFF OPEN, which is not a sign-off.
+released level and one of the compact outline.
 
 ## Targets and measured results
 
