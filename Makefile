@@ -20,7 +20,8 @@ endif
 # every stage's inputs
 LEVEL ?= gsb
 export LEVEL
-LEVEL_FILES := $(if $(filter-out gsb,$(LEVEL)),flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL).sdc))
+LEVEL_FILES := $(if $(filter-out gsb,$(LEVEL)),flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL).sdc) \
+  constraints/gsb_eco2.sdc constraints/gsb_reset_state.sdc)
 # the route slot of the level's detailed routes (scripts/route_slot.sh): the compact outline has one of its own
 ROUTE_SLOT := $(if $(filter gsb_cpt,$(LEVEL)),compact,released)
 # a hook file of a derivative level is an input of its own stage alone
@@ -278,6 +279,7 @@ FORCE:
 ifeq ($(LEVEL),gsb)
 include verify.mk
 include eco.mk
+include eco2.mk
 include grade.mk
 include cpt.mk
 endif

@@ -15,17 +15,18 @@ CPT_MAKE := $(MAKE) --no-print-directory LEVEL=gsb_cpt BLOCK_DIR=$(CPT_DIR) DESI
 .PHONY: src-cpt place-cpt final-cpt views-cpt bench-cpt early-cpt signoff-cpt record-cpt release-cpt check-floorplan-cpt \
   test-flow-checks-cpt integration-figures-cpt
 
-# release 1.1's sources: the released RTL, model and bench with ECO 1's patches
-$(CPT_HOME)/hash/src: $(ECO1_COPIED) $(ECO1_PATCHES) FORCE
+# release 1.1's sources with the crossing's mend: the released RTL, model and bench with the patches of ECO 1 and
+# ECO 2
+$(CPT_HOME)/hash/src: $(ECO1_COPIED) $(MENDED_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO1_COPIED) $(ECO1_PATCHES) > $@.new
+	@sha256sum $(ECO1_COPIED) $(MENDED_PATCHES) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 $(CPT_SRC)/applied: $(CPT_HOME)/hash/src
 	rm -rf $(CPT_SRC)
 	mkdir -p $(CPT_SRC)
 	cp --parents $(ECO1_COPIED) $(CPT_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -d $(CPT_SRC) -p1 --no-backup-if-mismatch < $$patch; done
-	sha256sum $(ECO1_COPIED) $(ECO1_PATCHES) > $@
+	for patch in $(MENDED_PATCHES); do patch -d $(CPT_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	sha256sum $(ECO1_COPIED) $(MENDED_PATCHES) > $@
 src-cpt: $(CPT_SRC)/applied
 
 # the choices are an input of the floorplan, rewritten only when they change

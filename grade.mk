@@ -2,7 +2,7 @@
 
 GRADE_DIR := build/gsb_1g0
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard flow/gsb_1g0/*.patch))
+GRADE_PATCHES := $(MENDED_PATCHES) $(sort $(wildcard flow/gsb_1g0/*.patch))
 GRADE_SIGNOFF := signoff run signoff/gsb_1g0.toml
 # the grade signs off beside release 1.0 in make signoff, so its checks take a share of the cores
 GRADE_JOBS ?= 6
@@ -10,7 +10,8 @@ GRADE_MAKE := $(MAKE) --no-print-directory LEVEL=gsb_1g0 BLOCK_DIR=$(GRADE_DIR) 
   LEVEL_FLOORPLAN_INPUTS=$(BLOCK_DIR)/2_floorplan.odb
 .PHONY: integration-figures-1g0 check-floorplan-1g0 test-flow-checks-1g0 src-1g0 place-1g0 final-1g0 views-1g0 bench-1g0 early-1g0 signoff-1g0 record-1g0 release-1g0
 
-# release 1.1's sources: the released RTL, model and bench with ECO 1's patches, in a copy of the grade's own
+# release 1.1's sources with the crossing's mend: the released RTL, model and bench with the patches of ECO 1 and
+# ECO 2, in a copy of the grade's own
 $(GRADE_DIR)/hash/src: $(ECO1_COPIED) $(GRADE_PATCHES) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO1_COPIED) $(GRADE_PATCHES) > $@.new

@@ -147,6 +147,7 @@ set_false_path -hold -from $ring_sources -to [all_registers -clock clk]
 set_max_delay $core_period -ignore_clock_latency -from $core_sources -to [all_registers -clock cfg_clk]
 # the two clocks are asynchronous, so core-to-ring paths have no hold check
 set_false_path -hold -from $core_sources -to [all_registers -clock cfg_clk]
+source [file join [file dirname [info script]] gsb_reset_state.sdc]
 
 # scan lockup latch
 set lockup [get_cells -quiet u_scan_lockup7]

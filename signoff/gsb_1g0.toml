@@ -90,6 +90,11 @@ from = ["u_cfg_crossing.ctrl_req*", "u_cfg_crossing.ctrl_ack*", "u_cfg_crossing.
 reason = "four-phase request and acknowledge bits, each into a two-flop gsb_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_reset$*"]
+reason = "the core's domain reset into a two-flop gsb_sync on cfg_clk, read there as a level"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_crossing.hold_*"]
 reason = "held CTRL, clears and counter snapshots, read only while the synchronized request stands"

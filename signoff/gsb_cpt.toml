@@ -16,11 +16,11 @@ model = ["model/fakeregfile_64x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/gsb.sdc"]
+sdc = ["constraints/gsb_eco2.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/gsb.sdc"]
+sdc = ["constraints/gsb_eco2.sdc"]
 
 [[timing.port]]
 name = "st_ready"
@@ -87,6 +87,11 @@ reason = "DLLx1 lockup latch between the cfg_clk and clk flip-flops of scan chai
 scheme = "synchroniser"
 from = ["u_cfg_crossing.ctrl_req*", "u_cfg_crossing.ctrl_ack*", "u_cfg_crossing.count_req*", "u_cfg_crossing.count_ack*"]
 reason = "four-phase request and acknowledge bits, each into a two-flop gsb_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset$*"]
+reason = "the core's domain reset into a two-flop gsb_sync on cfg_clk, read there as a level"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,7 +1,9 @@
 source flow/gsb/setup.tcl
 
-# the compact outline of release 1.1
-# the released constraints apply unchanged, so only the floorplan and the power grid are the level's own
+# the compact outline of release 1.1 with the crossing's mend
+# the constraints are the released ones with the mend's crossing, so only the floorplan and the power grid are the
+# level's own
+set sdc_file constraints/gsb_eco2.sdc
 set floorplan_script flow/gsb_cpt/floorplan.tcl
 set pdn_script flow/gsb_cpt/pdn.tcl
 
