@@ -227,7 +227,8 @@ Loads
 A load presented in cycle *c* on pipe P is answered in cycle *c+6* with
 ``ldP_rsp_valid`` high and ``ldP_rsp_tag`` equal to the request's tag. Loads
 have no ready and are never refused. While ``ldP_rsp_valid`` is low the other
-response outputs hold their last values (zero after reset).
+response outputs hold their last values (zero from cycle *E+3* of a core
+reset).
 
 The load sees the buffer as it stands after edge *c+1*. That state holds
 every store accepted in cycle *c-1* or earlier and every commit or rollback
@@ -290,18 +291,21 @@ half 0 (words 0 to 3, ``l1w_addr[0]`` = 0) then half 1 (words 4 to 7).
 entry's mask for those bytes. A line whose mask is zero is still sent. Once
 ``l1w_valid`` is high, the beat holds until a cycle in which ``l1w_ready`` is
 high. While ``l1w_valid`` is low, ``l1w_addr``, ``l1w_data`` and ``l1w_be``
-hold the last beat (zero after a core reset). Superseded lines are sent too, so the L1 ends with the youngest bytes.
+hold the last beat (zero from cycle *E+3* of a core reset). Superseded lines are sent too, so the L1 ends with the youngest bytes.
 
-The drain reads the head line of the ring from copy 1 in one cycle *t*, when
-the line is committed, no store writes its entry at edge *t+1*, and the
-two-line buffer has room. The read uses the read slot of load pipe 1 for a
+The drain reads the head line of the ring from copy 1 in the first cycle *t* in
+which the line is committed, no store writes its entry at edge *t+1*, and the
+two-line buffer has room. A line holds a place in the two-line buffer from the
+cycle after its read until its second beat is presented, so the buffer has room
+while fewer than two lines hold one. The read uses the read slot of load pipe 1 for a
 load in its select stage, that is a load presented in cycle *t-2*. The drain
 takes the slot when the occupancy is at or above the watermark, or when pipe 1
 has no load presented in cycle *t-2*, or when the head line has been held back
 by pipe 1 loads in 16 cycles since it became readable. The load in the taken
 slot replays with cause port. Below the watermark a readable line therefore
 waits at most 16 cycles. The first beat of a line read in cycle *t* is
-presented in cycle *t+3* at the earliest. With ``l1w_ready`` high the drain
+presented in cycle *t+3*, or in the cycle after the previous line's second beat
+is accepted if that is later. With ``l1w_ready`` high the drain
 sustains one line every two cycles.
 
 Entry life
@@ -367,7 +371,8 @@ its value. Other frames pass unchanged.
      - loads replayed for the collision cause
 
 The counters are 32 bits and saturate. They count in the ``clk`` domain, and
-each replayed load adds one to the counter of its cause, which makes up to two
+each replayed load adds one to the counter of its cause at edge *c+6* for a
+load presented in cycle *c*, with its response, which makes up to two
 in a cycle with both pipes. An increment that would take a counter past
 0xFFFFFFFF leaves it at 0xFFFFFFFF until a write or a core reset clears it. A
 read returns a snapshot that the ring domain refreshes continuously. A write of
@@ -387,7 +392,9 @@ Resets
 ------
 
 Both resets are asserted low, sampled by their own clock and synchronized, and
-both clocks must run while either reset is asserted. A reset must last at
+both clocks must run while either reset is asserted. Either clock may stop
+while neither reset is asserted, and a bound of R then counts only the time in
+which both clocks run. A reset must last at
 least three cycles of the other domain's clock plus three of its own, so that
 the handshake on the far side sees the reset side's request and acknowledge low
 before they can rise again. The minimum length is therefore 64 ``clk`` cycles
@@ -407,7 +414,7 @@ at edge F. The ``clk`` logic is in reset from edge E+3 to edge F+2.
 - ``l1w_valid`` is low from cycle E+3, and a beat in progress is abandoned.
 - ``ret_`` commands are ignored while the logic is in reset.
 - The replay counters are cleared, and the ring's snapshots show zero within
-  R of F+2.
+  R of F+2. Until then a read may return the counts from before the reset.
 - The core's copy of CTRL returns to the reset values and takes the ring's
   values within R of F+2.
 
@@ -422,7 +429,7 @@ returns to its reset values, and the core's copy follows within R of H+2. The
 snapshots return to zero and are refreshed within R of H+2. Counter clears
 written before the ring reset and not yet applied in the core are discarded.
 Stores, loads and the drain carry on meanwhile with the core's copy of CTRL as
-it was.
+it was. A CTRL write made less than R before G may never reach the core.
 
 Both resets together act as each one alone. At power-up both resets must be
 asserted, because the core's copy of CTRL follows the ring's register only once
@@ -442,7 +449,9 @@ In shift mode ``scan_en`` is high, both clocks run at 10 ns in phase, and
 each ``scan_out[i]`` follows ``scan_in[i]`` after the length of chain *i*.
 Chain 7 starts with the ``cfg_clk`` flip-flops and passes a lockup latch
 before the ``clk`` flip-flops. With ``scan_en`` low every clock gate acts on
-its own enable and every ``scan_out`` bit is low. The RTL drives ``scan_out``
+its own enable and every ``scan_out`` bit is low. With ``scan_en`` low and both
+clocks at 10 ns the block works as in functional mode, with R counted at those
+clocks. The RTL drives ``scan_out``
 low, and the chains are stitched in the layout, each ending in a gate that
 holds its ``scan_out`` low while ``scan_en`` is low.
 

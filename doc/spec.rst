@@ -186,8 +186,11 @@ Both resets are synchronous inside their domain and pass a two-flop
 synchronizer followed by one register (``gsb_reset_sync``). ``st_ready`` is
 computed from the synchronizer's output, which leads the domain reset by one
 edge, so it rises in the first cycle in which all ``clk`` logic is out of reset.
-The minimum reset length of four cycles of the reset's clock covers the
-synchronizer, the domain reset register and one reset edge of every register.
+A reset must last long enough for the handshakes on the far side to see the
+reset side's request and acknowledge at their reset values before they can
+change again, which takes longer than the synchronizer and the domain reset
+register alone. The interface document's Resets section gives the minimum
+lengths.
 The synchronizers of the handshakes carry no reset, because they only carry the
 other side's live level and settle within two cycles, while the domain stays in
 reset for longer. The fill pipe has no reset.
