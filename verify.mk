@@ -48,15 +48,16 @@ test-targets: $(TARGET_DB)
 	bash tests/targets_expect_failure.sh $(TARGET_DB) build/targets-cases
 
 # the whole sign-off: every stage to the layout stream, the command, then the own checks on the final layout
-# release 1.0 first, then ECO 1 on its final database, with the 1.0 GHz grade and the compact outline built beside
-# them, and the digest of every stage's output. at most two detailed routes run at a
-# time, one of a released level and one of the compact outline (scripts/route_slot.sh)
+# release 1.0 first, then ECO 1 on its final database and ECO 2 on ECO 1's, with the 1.0 GHz grade built beside them,
+# and the digest of every stage's output. at most two detailed routes run at a time (scripts/route_slot.sh). the
+# compact outline is not signed off, so it builds by its own targets alone
 signoff:
-	$(MAKE) -j3 signoff-released signoff-1g0 signoff-cpt
+	$(MAKE) -j2 signoff-released signoff-1g0
 	$(MAKE) digests
 
 signoff-released: signoff-gsb
 	$(MAKE) signoff-eco1
+	$(MAKE) signoff-eco2
 
 # digests of each level's stage outputs with the machine and thread count, so that two builds compare stage by stage
 RELEASE_THREADS := $(or $(THREADS),8)
@@ -64,8 +65,8 @@ digests:
 	@mkdir -p build/digests
 	scripts/stage_digests.sh $(BLOCK_DIR) $(RELEASE_THREADS) > build/digests/gsb.tsv
 	scripts/stage_digests.sh $(ECO1_DIR) $(RELEASE_THREADS) > build/digests/gsb_eco1.tsv
+	scripts/stage_digests.sh $(ECO2_DIR) $(RELEASE_THREADS) > build/digests/gsb_eco2.tsv
 	scripts/stage_digests.sh $(GRADE_DIR) 6 > build/digests/gsb_1g0.tsv
-	scripts/stage_digests.sh $(CPT_HOME) 6 > build/digests/gsb_cpt.tsv
 
 # the comparison must fail on a build whose placed layout differs
 test-digests:
@@ -111,6 +112,7 @@ ci:
 	$(MAKE) -j4 ci-function ci-flow place-1g0 place-cpt
 	$(MAKE) place
 	$(MAKE) ci-early fourstate test-fourstate formal test-formal test-flow-checks scan-shift test-scan-shift check-targets \
-	  test-targets bench-eco1 formal-eco1 test-formal-eco1 test-frozen-except test-digests test-drc-windows
+	  test-targets bench-eco1 formal-eco1 test-formal-eco1 test-frozen-except test-digests test-drc-windows \
+	  bench-eco2 fourstate-eco2 test-fourstate-eco2 formal-eco2 test-formal-eco2
 	$(MAKE) -j4 early-1g0 bench-1g0 check-floorplan-1g0 test-flow-checks-1g0 early-cpt bench-cpt check-floorplan-cpt \
 	  test-flow-checks-cpt

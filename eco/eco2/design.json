@@ -60,7 +60,10 @@
       "+test=config",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=core_reset_ctrl",
+      "+test=ring_reset_snapshot",
+      "+test=core_reset_clear"
     ]
   },
   "spec": "doc/spec.rst",
