@@ -22,8 +22,9 @@ LEVEL ?= gsb
 export LEVEL
 LEVEL_FILES := $(if $(filter-out gsb,$(LEVEL)),flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL).sdc) \
   constraints/gsb_eco2.sdc constraints/gsb_reset_state.sdc)
-# the route slot of the level's detailed routes (scripts/route_slot.sh): the compact outline has one of its own
-ROUTE_SLOT := $(if $(filter gsb_cpt,$(LEVEL)),compact,released)
+# the route slot of the level's detailed routes (scripts/route_slot.sh): the released chain of levels has one, and the
+# derivative levels share the other
+ROUTE_SLOT := $(if $(filter gsb,$(LEVEL)),released,derivative)
 # a hook file of a derivative level is an input of its own stage alone
 level_hook = $(if $(filter-out gsb,$(LEVEL)),$(wildcard flow/$(LEVEL)/$(1).tcl))
 

@@ -79,10 +79,15 @@ that covers each row.
    * - R8
      - Toggle handshakes miss a change after a reset of one domain alone.
      - medium
-     - Four-phase handshakes that run continuously, so each side converges
-       within one round trip.
+     - Four-phase handshakes that run continuously. A receiver's reset holds
+       its acknowledge high, so a request that stands when the reset ends is
+       acknowledged without a capture and the first capture takes data loaded
+       after the reset. A clear that waits three ``cfg_clk`` edges while the
+       core's synchronized reset stands is dropped.
      - bench ``resets``: each reset alone, at its minimum length, in each
-       cycle of a transfer
+       cycle of a transfer; from release 1.3 also ``core_reset_ctrl``,
+       ``ring_reset_snapshot`` and ``core_reset_clear``, the four-state
+       power-up order, and ``make formal-eco2``
    * - R9
      - Listing every crossing as qualified fails the crossings check, and the
        reset pins need their own scheme.

@@ -231,7 +231,8 @@ Resets
 Both resets are active low, sampled by their own clock and passed through a
 two-flop synchronizer and one register. A reset must last at least three
 cycles of the other domain's clock plus three of its own, so that the
-handshake on the far side sees the reset side's request and acknowledge low.
+handshake on the far side sees the reset side's request low and its
+acknowledge high.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +257,10 @@ handshake on the far side sees the reset side's request and acknowledge low.
        and frames presented from cycle H+2 on are served. The core's copy of
        CTRL follows within the round trip R of H+2.
 
-At power-up both resets must be asserted, because the core's copy of CTRL
-follows the ring's register only once the ring has been reset. Afterwards
+At power-up both resets must be asserted, and ``cfg_rst_n`` must have been
+asserted at least one ``cfg_clk`` cycle before ``rst_n`` is released, because
+the core's copy of CTRL follows the ring's register only once the ring has been
+reset. Afterwards
 either can be applied alone, and both together act as each one alone. Each
 reset pin feeds only its synchronizer, and the SDC bounds it to one period of
 its clock from the pin (1111 ps and 20 ns), without the clock latency.

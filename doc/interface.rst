@@ -396,8 +396,8 @@ both clocks must run while either reset is asserted. Either clock may stop
 while neither reset is asserted, and a bound of R then counts only the time in
 which both clocks run. A reset must last at
 least three cycles of the other domain's clock plus three of its own, so that
-the handshake on the far side sees the reset side's request and acknowledge low
-before they can rise again. The minimum length is therefore 64 ``clk`` cycles
+the handshake on the far side sees the reset side's request low and its
+acknowledge high before they can change again. The minimum length is therefore 64 ``clk`` cycles
 for ``rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``, and 6 cycles of
 each in shift mode, where both clocks run at 10 ns. In the grade, with ``clk``
 at 1000 ps, three ``cfg_clk`` cycles are 60 ``clk`` cycles, so 64 still cover
@@ -415,6 +415,8 @@ at edge F. The ``clk`` logic is in reset from edge E+3 to edge F+2.
 - ``ret_`` commands are ignored while the logic is in reset.
 - The replay counters are cleared, and the ring's snapshots show zero within
   R of F+2. Until then a read may return the counts from before the reset.
+  A clear written while the logic is in reset, or still pending when the reset
+  begins, may be dropped. A clear written from cycle F+2 on acts within R.
 - The core's copy of CTRL returns to the reset values and takes the ring's
   values within R of F+2.
 
@@ -432,9 +434,14 @@ Stores, loads and the drain carry on meanwhile with the core's copy of CTRL as
 it was. A CTRL write made less than R before G may never reach the core.
 
 Both resets together act as each one alone. At power-up both resets must be
-asserted, because the core's copy of CTRL follows the ring's register only once
-the ring has been reset. Afterwards either can be applied alone. The fill bus
-has no reset.
+asserted, and ``cfg_rst_n`` must have been asserted at least one ``cfg_clk``
+cycle before ``rst_n`` is released, because the core's copy of CTRL follows the
+ring's register only once the ring has been reset. Afterwards either can be
+applied alone. The fill bus has no reset.
+
+Releases 1.0, 1.1 and 1.2 break the rules of this section on CTRL, snapshots
+and clears after a reset of one side alone, and release 1.3 is the first that
+meets them.
 
 Fill bus
 --------

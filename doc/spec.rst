@@ -168,16 +168,31 @@ Configuration ring and crossings
 The node answers frames addressed to ``cfg_node_id``. CTRL crosses to ``clk``
 by a four-phase request and acknowledge with held data, together with the
 pending counter clears, and the counter snapshots cross back the same way. Both
-handshakes run continuously, so after a reset of either domain alone each
-side's copy converges within one round trip. The request and acknowledge bits
-pass two-flop synchronizers (``gsb_sync``) and are listed as ``synchroniser``
-crossings, the held data as ``qualified`` behind them, and both reset pins as
-``reset``.
+handshakes run continuously. The sender loads its hold registers while its
+request and the synchronized acknowledge are both low, and the receiver
+captures when the synchronized request is high and its acknowledge still low.
+
+A reset of the receiving side holds its acknowledge high, so the sender drops
+its request and loads again only once it has seen the acknowledge low after the
+reset. A request that stands when the receiver leaves reset is acknowledged
+without a capture, and the first capture after a reset of either side takes
+data loaded after that reset, within one round trip.
+
+A clear written on the ring waits in the ring domain for the next load, with an
+age that counts the ``cfg_clk`` edges since its write up to three. The core's
+domain reset reaches the ring domain through a ``gsb_sync`` of its own, and
+while it stands a clear of age three is dropped. Such a clear could only act
+after the reset, which clears the counters anyway, and later than R after its
+write. A clear written after the core leaves reset is younger than three while
+the synchronized reset still stands, so it is never dropped.
+
+The request, acknowledge and core reset bits pass two-flop synchronizers
+(``gsb_sync``) and are listed as ``synchroniser`` crossings, the held data as
+``qualified`` behind them, and both reset pins as ``reset``.
 
 Each replay counter takes its next value from a 33-bit sum of the count and the
 replay bits of both pipes. A carry out of bit 31 loads all ones in place of the
-sum, and a clear or the core reset loads zero ahead of both. The handshakes
-and the bound R are the same as before the change.
+sum, and a clear or the core reset loads zero ahead of both.
 
 Resets
 ------

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # runs a command once one of the route slots named in ROUTE_SLOT_NAMES (default "1 2") is free
-# a detailed route of one level takes up to 21 GB here, and make signoff builds four levels side by side: the
-# released levels share the slot "released" and the compact outline, the longest chain of stages, has the slot
-# "compact" of its own, so that at most two detailed routes run at a time and the compact outline never waits
+# a detailed route of one level takes up to 21 GB here, and make signoff builds the levels side by side: release 1.0
+# and its ECOs, one chain, share the slot "released" and the derivative levels the slot "derivative", so that at most
+# two detailed routes run at a time
 set -u
 folder=${ROUTE_SLOTS:-build/route_slots}
 slots=${ROUTE_SLOT_NAMES:-1 2}
