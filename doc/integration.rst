@@ -876,6 +876,34 @@ The models leave out the following, and a top must allow for it:
   The macros' leakage, 2.320 mW at every corner, comes from the typical view
   and is an estimate, as the Liberty comment says.
 
+Release 1.3, in progress
+------------------------
+
+Release 1.3 mends the configuration crossing (interface document, Resets).
+In releases 1.0 to 1.2, after a reset of one side alone, the other side could
+take CTRL, counter snapshots or clears loaded before that reset. ECO 2 makes
+the change on release 1.1's final database. It keeps the ports, pins, pin
+order, outline, clock tree and every kept cell's place, adds 55 cells and
+removes 5 in the crossing's corner of the die (x 104.1 to 113.7 um, y 2.2 to
+18.4 um), and routes 163 nets again (eco2-1, a development build). The
+grade built from the mended sources is not yet signed off
+(grade-mend-1).
+
+The top changes two things for release 1.3:
+
+- At power-up ``cfg_rst_n`` must have been asserted at least one ``cfg_clk``
+  cycle before ``rst_n`` is released. Otherwise the core can take CTRL from
+  ring logic that its reset has not yet reached.
+- The SDC gains one exception, the bound of one ``clk`` period on the path
+  from the core's domain reset register into the synchronizer on
+  ``cfg_clk``, with no hold check. The path lies inside the block.
+
+The eight flip-flops that ECO 2 adds, the ages of the pending clears and the
+two stages of the new synchronizer, are not on the scan chains, which keep
+their 819 flip-flops each, so their stuck-at faults are not covered by scan.
+The views of ECO 2 were not built in this development build, so the
+comparison with release 1.1's views is still to be made.
+
 Not checked
 -----------
 

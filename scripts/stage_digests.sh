@@ -6,7 +6,7 @@ set -euo pipefail
 folder=$1
 threads=$2
 stages="1_synth.v 2_floorplan.odb 2_scan.odb 3_gpl.odb 3_stitch.odb 3_repair.odb 3_place.odb 4_cts.odb 5_grt.odb
-  5_route.odb 5_route.spef eco1_cone.txt 5_eco_place.odb 5_eco.odb 5_eco2_place.odb 5_eco2.odb 6_final.odb 6_final.def 6_final.v 6_final.spef
+  5_route.odb 5_route.spef eco1_cone.txt eco2_registers.txt eco2_cone.txt 5_eco_place.odb 5_eco.odb 5_eco2_place.odb 5_eco2.odb 6_final.odb 6_final.def 6_final.v 6_final.spef
   6_final.gds"
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT

@@ -107,5 +107,35 @@ reason = "stores and loads address one aligned word, so the byte address bits be
 [frozen]
 start = "build/gsb_eco1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the cells of the crossing's old cones, replaced by the cones of the patched netlist"
-except = []
+reason = "the cells of the crossing's old cones, replaced by the cones of the patched netlist, and the new flip-flops, which are new sinks of the cfg_clk tree"
+# written by scripts/frozen_except.py --write from the patch's lists of removed cells and new flops, which make
+# compares with it
+except = [
+  "_33703_", "_33780_", "_43437_", "_43441_", "_54155_", "u_cfg_crossing.clear_age[0]$_SDFFE_PP0P_", "u_cfg_crossing.clear_age[1]$_SDFFE_PP0P_", "u_cfg_crossing.clear_age[2]$_SDFFE_PP0P_",
+  "u_cfg_crossing.clear_age[3]$_SDFFE_PP0P_", "u_cfg_crossing.clear_age[4]$_SDFFE_PP0P_", "u_cfg_crossing.clear_age[5]$_SDFFE_PP0P_", "u_cfg_crossing.core_reset_synced$_DFF_P_", "u_cfg_crossing.u_core_reset_sync.stage1$_DFF_P_",
+]
+
+# the patch's own bounds: the new cones' 53 cells and the 8 new flops and no more, the old cones' exclusive cells and
+# no more, no kept cell moved or resized
+[[goal]]
+figure = "cells_added"
+max = 61
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the patch routes 82 changed nets, four cfg_clk leaf nets among them, and the route stage the 75 kept nets over the
+# changed cells, 157 in all, and the router moved 6 more (163 in eco2-full). ECO 1's router moved 39% more nets than
+# it was given, so that share above the 157 is allowed
+[[goal]]
+figure = "nets_rerouted"
+max = 220

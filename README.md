@@ -5,8 +5,10 @@ binary-translation server core. It holds the stores of up to four translated
 regions that have not yet committed, forwards their bytes to two load pipes,
 and writes committed lines to the L1 in allocation order. It is one flat block
 on ASAP7 at 0.9 GHz (1111 ps) with 18 `fakeregfile_64x64` macros, and
-`gsb_1g0` is its 1.0 GHz grade in the same outline and pins. `gsb_cpt`, release
-1.1's function in a die of 178.20 x 89.10 um, is in progress and not signed off.
+`gsb_1g0` is its 1.0 GHz grade in the same outline and pins. Release 1.3, in
+progress, mends the configuration crossing by ECO 2 (`gsb_eco2`) and builds the
+grade from the mended sources. `gsb_cpt`, the function in a die of 178.20 x
+89.10 um, is in progress and not signed off.
 
 ![units of the routed gsb: the 18 macros in two copies, the CAM in the centre, the load pipes under their north pins, the drain and fill pipe in the east strip](runs/units.png)
 
@@ -22,6 +24,22 @@ borders are approximate. `runs/eco1.png` shows the cells that ECO 1 changed.
 | 1.0 | db8982c | the block as frozen at RTL 2e0d9f6 | clean-1, `make signoff` in a clean clone of c254b32, which adds only the ECO's locked limits to db8982c, again in clean-2 and in clean-3 | SIGNOFF PASS, 29 checks |
 | 1.1 | 9c9fd9f | ECO 1: the three replay counters saturate at 0xFFFFFFFF instead of wrapping | clean-2, `make signoff` in a clean clone of f8a7b4e, moved to 9c9fd9f before its first sign-off, and again in clean-3 | SIGNOFF PASS for `gsb` and `gsb_eco1` |
 | 1.2 | dada15d | the 1.0 GHz grade `gsb_1g0` of release 1.1's function, in release 1.0's outline and pins, beside releases 1.0 and 1.1 | clean-3, `make signoff` in a clean clone of 2e9f2c2, moved forward as `runs/runs.rst` records (clean-3) | SIGNOFF PASS for `gsb` (29 checks), `gsb_eco1` (30) and `gsb_1g0` (30) |
+| 1.3 | not made | ECO 2 on release 1.1 (`gsb_eco2`): the configuration crossing restarts cleanly after a reset of either side alone; the grade built from the mended sources | development builds only (eco2-1, grade-mend-1); no release run yet | development build: SIGNOFF PASS for `gsb_eco2` (30 checks); the mended grade fails clocks and electrical (pending) |
+
+Releases 1.0, 1.1 and 1.2 carry a fault of the configuration crossing: a
+reset of the receiving side held its acknowledge low, so the sender kept its
+request standing through the reset and the receiver, once out of reset,
+captured hold registers loaded before the reset, or never loaded at power-up.
+After a core reset alone the core could keep the CTRL of before the reset
+for about 100 cycles (with coalescing off, a load could then replay until its
+region was rolled back), after a ring reset alone a counter read could return
+a count older than R, and a clear written during a long core reset acted after
+it, removing counts made after the reset. No data of the buffer is lost.
+Release 1.3 mends it in both handshakes and for clears, in every level that
+it builds: ECO 2 on release 1.1's final database, and the grade built from the
+mended sources. The grade of release 1.2 as released, with the fault, is built
+and signed off by `make signoff-1g0` at commit df088c6, the last commit that
+builds it.
 
 Release 1.1 is release 1.0 with ECO 1 made on its final database. The released
 design (`rtl/`, `constraints/gsb.sdc`, `signoff/gsb.toml`) is not edited, and
@@ -41,6 +59,17 @@ with the setup, constraints and stage hooks of `flow/gsb_1g0` and
 release 1.0's floorplan, and `signoff/gsb_1g0.toml` holds the grade's locked
 limits and a `[frozen]` table that keeps release 1.0's ports, pins, pin order
 and outline.
+
+Release 1.3 makes ECO 2 on release 1.1's final database. Its RTL, bench and
+four-state bench changes are patches in `eco/eco2/`, which `make` applies
+after ECO 1's to a copy under `build/gsb_eco2/src`, and `signoff/gsb_eco2.toml`
+holds the same locked limits, a `[frozen]` table with release 1.1's final
+database as its start and its own goals on the frozen figures. The new
+crossing, the core's domain reset into a synchronizer on `cfg_clk`, is listed
+as a `synchroniser` crossing and bounded by `constraints/gsb_reset_state.sdc`,
+which `constraints/gsb_eco2.sdc` and the grade's constraints read. The grade
+and the compact outline build from release 1.1's sources with both ECOs'
+patches.
 
 ## Status
 
@@ -67,6 +96,35 @@ abstract and SDC files are release 1.0's (`runs/eco1-views-clean-3.txt`), and
 the grade's abstract is release 1.0's file while its constraints, netlists,
 parasitics, layout and timing models are its own (`runs/views-1g0-clean-3.txt`,
 integration notes, Release 1.2).
+
+### Release 1.3, in progress
+
+Release 1.3 has no release run yet. Its figures come from development
+builds on a new machine (records eco2-1 and grade-mend-1 in `runs/runs.rst`):
+releases 1.0 and 1.1 rebuilt from an empty build folder, ECO 2 made on that
+release 1.1, and the grade built from the mended sources beside them.
+
+- ECO 2 adds 55 cells and removes 5, moves and resizes none, and routes 163
+  nets again. Its eight new flip-flops (the clear ages and the reset
+  synchronizer on `cfg_clk`) are not on the scan chains. The whole sign-off
+  of `gsb_eco2` passed every check but record, with setup at SS +3.2 ps on
+  the store compare into a CAM entry gate (the release 1.0 layout that this
+  build reproduced reads +3.9 ps), hold at FF +8.6 ps, IR drop 2.25% (VDD) and
+  1.96% (VSS), and 0 pins over the slew and capacitance limits. A run with
+  `--record` then wrote its rows of `runs/signoff.csv`, and the whole
+  sign-off after it gave SIGNOFF PASS with 30 checks. The own checks passed
+  on its final database, and nine DRC draws all passed.
+- The mended grade gave SIGNOFF FAIL with 27 checks passed: setup +7.9 ps at
+  SS and hold +6.3 ps at SS and +8.0 ps at FF, but two clock pins at 70.5 ps of slew at TT
+  (limit 60 ps), three pins over the 320 ps slew limit, and record, whose rows
+  are release 1.2's. Each stands in `signoff/pending` under `gsb_1g0`, and the
+  grade of release 1.2 stays the signed-off one.
+- The bench runs `core_reset_ctrl`, `ring_reset_snapshot` and
+  `core_reset_clear` and the four-state power-up order fail on release 1.1's
+  crossing and pass on the mended one; the formal proofs of the restart and
+  of the clear drops pass on the mended crossing (`make formal-eco2`) and
+  find a counterexample on release 1.1's crossing and on 28 mutants of the
+  mended one (`make test-formal-eco2`).
 
 ### The compact outline, in progress
 
@@ -117,10 +175,9 @@ setup at SS to +16.3 ps. The route of the second round's nets held at one
 M3 spacing violation against a VDD via stack, and a widened next attempt
 (every net within 1 um of the violation routed again) left 594 violations
 after its third attempt, so the level's final database is not built and
-`make signoff` stops there for `gsb_cpt`. The README's figures for the
-level stay those of eco-cpt-3 until it is. `make signoff`
-builds all four levels with at most two detailed routes at a time, one of a
-released level and one of the compact outline.
+the level stays out of `make signoff`, which builds the signed-off levels
+only. The README's figures for the level stay those of eco-cpt-3, on release
+1.1's sources, until it is built again from the mended ones.
 
 ## Targets and measured results
 
@@ -210,6 +267,31 @@ What is left, all outside the sign-off's verdict:
   copy 0's inside edge as the specification plans, so the fill-bus inputs'
   setup constraints in the grade's timing model are up to 171 ps larger than
   release 1.0's at SS. The 500 ps budget is met.
+- Release 1.3 is not made: no `make signoff` in a clean clone has built it,
+  the mended grade fails clocks and electrical (pending rows under
+  `gsb_1g0`), and ECO 2's views were not built.
+- ECO 2's eight new flip-flops are off the scan chains, so scan does not test
+  them.
+- The mend needs the power-up order that the interface document now states
+  (`cfg_rst_n` asserted at least one `cfg_clk` cycle before `rst_n` is
+  released). With `cfg_rst_n` asserted after `rst_n` is released, the
+  four-state simulation shows an unknown CTRL copy and `st_ready`.
+- Three of the formal properties of the mend (`restart_reset_length`) hold
+  only with both resets at their minimum lengths, as ECO 1's properties do.
+  With a ring reset shorter than the minimum a load can be captured twice, so
+  a clear acts twice, and with a core reset shorter than the minimum the
+  first capture can take data loaded before the reset.
+- The bench's bounds on a counter read consider the last clear and the one
+  before it, so a read within R after F+2 that follows a clear written
+  during the reset would be judged too tightly. No run makes such a read.
+- Icarus takes an unknown condition as false, so the four-state run can miss
+  what would be a random value in silicon. The bench cannot place a ring
+  frame on one exact ring edge, so a clear sampled at the first ring edge
+  after F+2 that follows a clear dropped in the same reset is covered by the
+  formal property `clear_kept`, not by a run.
+- `eco/eco2/patch.tcl` repeats much of `eco/eco1/patch.tcl`. Moving the
+  shared steps into `flow/lib/eco.tcl` would change ECO 1's stage inputs, so
+  it waits until a rebuild can show that release 1.1 repeats.
 - clean-3 ran `make signoff` as its parts in one clone, with the checkout moved
   forward for the grade's stages, and the grade's make was stopped once by a
   mistaken signal while its detailed route ran on and finished (record
@@ -236,6 +318,19 @@ database (`flow/stages/final.tcl`) and the GDS, all under `build/gsb_eco1`.
 The cells that the patch removes are listed under `except` of the frozen
 table, and `make eco1` fails if the patch removed any other set.
 
+ECO 2 (`eco/eco2/`) works the same way on release 1.1's final database, with
+two additions. `registers.py` finds the registers whose next state differs
+between release 1.1's netlist and the patched one, by random patterns through
+every cone and an ABC proof of the rest, and fails unless they are exactly the
+crossing's two acknowledges and three pending clears and the eight new
+flip-flops. `patch.tcl` then also creates those flip-flops with the patched
+netlist's names and master, off the scan chains, and joins each to the
+`cfg_clk` leaf net of the built tree nearest to it, the synchronizer's second
+stage to its first stage's leaf. Its sessions read `eco/eco2/setup.tcl`,
+which takes the level's constraints, `constraints/gsb_eco2.sdc`.
+`make test-eco2-registers` holds the comparison to its expected set by
+requiring it to fail against release 1.0's netlist, which lacks ECO 1.
+
 ## Documents
 
 | document | content |
@@ -243,7 +338,7 @@ table, and `make eco1` fails if the patch removed any other set.
 | `doc/spec.rst` | the specification: units, pipelines, memories, floorplan, clocking, budgets |
 | `doc/interface.rst` | ports, registers and cycle-level behaviour, the reference for verification |
 | `doc/design_review.rst` | the plan's review findings and what covers each |
-| `doc/integration.rst` | what the core and the chip top must provide, and what releases 1.1 and 1.2 change |
+| `doc/integration.rst` | what the core and the chip top must provide, and what releases 1.1, 1.2 and 1.3 change |
 | `tb/survivors.rst` | the mutant survivors and the test or argument for each |
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 
@@ -259,8 +354,11 @@ saturation proof, and the proof's and the removed-cell comparison's expected
 failures. For the grade it runs the lock, design and bench checks of
 `signoff/gsb_1g0.toml`, the grade's flow through placement beside release
 1.0's, `signoff run --early` on its placed database, and the floorplan checks
-with release 1.0's outline and pins, each also on its bad inputs. The digest
-comparison's bad input runs too.
+with release 1.0's outline and pins, each also on its bad inputs. For ECO 2 it
+runs the lock, design and bench checks of `signoff/gsb_eco2.toml` on the
+patched copy, its four-state simulation, the same simulation on release 1.1's
+crossing, which must fail, and the formal proofs of the patched crossing with
+their expected failures. The digest comparison's bad input runs too.
 
 `make place` runs the flow through detailed placement, stage by stage, and
 `make model` runs the protocol models. `make route eco final gds` continues
@@ -270,12 +368,13 @@ sign-off and the project's own checks on its final database (scan shift
 through every chain, the four-state simulation and the target checks), and
 then `make signoff-eco1`, which builds ECO 1 on that database (`make eco1`),
 runs its whole sign-off and the same own checks on its final database and
-patched RTL, and the saturation proof. Beside these it builds the grade
-(`make final-1g0`, at 6 threads while release 1.0 builds at 8) and the compact
-outline (`make final-cpt`, at 6 threads), runs the whole sign-off and the same
-own checks of each (`make signoff-1g0`, `make signoff-cpt`), lets at most two
-detailed routes run at a time, one of a released level and one of the compact
-outline, whose chain of stages is the longest (`scripts/route_slot.sh`), and at the end writes
+patched RTL, and the saturation proof, and then `make signoff-eco2`, which
+builds ECO 2 on ECO 1's final database (`make eco2`) and runs its whole
+sign-off and the same own checks with its proofs. Beside these it builds the
+grade (`make final-1g0`, at 6 threads while release 1.0 builds at 8), runs
+its whole sign-off and the same own checks (`make signoff-1g0`), lets at most
+two detailed routes run at a time, one of the released chain and one of the
+grade (`scripts/route_slot.sh`), and at the end writes
 the digest of every stage's output of each level with the machine and thread
 count (`make digests`, under `build/digests`), which
 `scripts/compare_digests.py` compares stage by stage. A stage reruns only when
@@ -283,7 +382,8 @@ the content of one of its inputs changes. `make 1g0-STAGE` runs the grade to
 one stage, such as `make 1g0-global_route`. `ROUTED_REPAIR=0` finishes release 1.0's routed
 database without the routed repair (not the release).
 
-`make place-cpt` and `make final-cpt` build the compact outline under
+The compact outline is not part of `make signoff`. `make place-cpt` and `make
+final-cpt` build it under
 `build/gsb_cpt`, `make cpt-STAGE` runs it to one stage, `make signoff-cpt`
 runs its whole sign-off and the own checks, and `make views-cpt` writes its
 views. `CPT_ARRANGEMENT`, `CPT_M6_KEEP` and `CPT_STRAP_DENSITY` with a
