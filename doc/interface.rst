@@ -394,14 +394,13 @@ Resets
 Both resets are asserted low, sampled by their own clock and synchronized, and
 both clocks must run while either reset is asserted. Either clock may stop
 while neither reset is asserted, and a bound of R then counts only the time in
-which both clocks run. A reset must last at
-least three cycles of the other domain's clock plus three of its own, so that
-the handshake on the far side sees the reset side's request low and its
-acknowledge high before they can change again. The minimum length is therefore 64 ``clk`` cycles
-for ``rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``, and 6 cycles of
-each in shift mode, where both clocks run at 10 ns. In the grade, with ``clk``
-at 1000 ps, three ``cfg_clk`` cycles are 60 ``clk`` cycles, so 64 still cover
-them. No port accepts a transfer while the logic behind it is in reset.
+which both clocks run. A reset must last at least three cycles of the other
+domain's clock plus three of its own, so that the handshake on the far side
+sees the reset side's request low and its acknowledge high before they can
+change again. The minimum length is therefore 64 ``clk`` cycles for ``rst_n``
+and 4 ``cfg_clk`` cycles for ``cfg_rst_n``, and 6 cycles of each in shift
+mode, where both clocks run at 10 ns. In the grade, with ``clk`` at 1000 ps,
+three ``cfg_clk`` cycles are 60 ``clk`` cycles, so 64 still cover them. No port accepts a transfer while the logic behind it is in reset.
 
 Core reset. Let ``rst_n`` be sampled low first at edge E and high again first
 at edge F. The ``clk`` logic is in reset from edge E+3 to edge F+2.
@@ -417,8 +416,9 @@ at edge F. The ``clk`` logic is in reset from edge E+3 to edge F+2.
   R of F+2. Until then a read may return the counts from before the reset.
   A clear written while the logic is in reset, or still pending when the reset
   begins, may be dropped. A clear written from cycle F+2 on acts within R.
-- The core's copy of CTRL returns to the reset values and takes the ring's
-  values within R of F+2.
+- The core's copy of CTRL returns to the reset values and holds them until it
+  takes the ring's CTRL as it stood at or after F+2, which it does within R
+  of F+2.
 
 The core presents loads and ``ret_`` commands only after it has seen
 ``st_ready`` high once since reset, and the block is then fully out of reset.
@@ -428,7 +428,8 @@ high again first at H. The ring logic is in reset from G+3 to H+2.
 ``cfg_out_valid`` is low from cycle G+3 to H+2, frames presented from cycle
 G+2 to H+1 are dropped, and frames presented from H+2 on are served. CTRL
 returns to its reset values, and the core's copy follows within R of H+2. The
-snapshots return to zero and are refreshed within R of H+2. Counter clears
+snapshots return to zero, and a read shows zero until they are refreshed,
+within R of H+2. A refreshed value is a count from within R before the read. Counter clears
 written before the ring reset and not yet applied in the core are discarded.
 Stores, loads and the drain carry on meanwhile with the core's copy of CTRL as
 it was. A CTRL write made less than R before G may never reach the core.
