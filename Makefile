@@ -139,20 +139,31 @@ $(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/hash/eco_route
 	$(call run_stage,5_eco,CORNERS="$(HOLD_CORNERS)" ROUTE_SLOT_NAMES="$(ROUTE_SLOT)" scripts/route_slot.sh $(OPENROAD) flow/stages/eco_route.tcl)
 $(BLOCK_DIR)/5_eco.spef: $(BLOCK_DIR)/5_eco.odb
 
-# the compact outline's second round of the routed repair (flow/gsb_cpt/eco2.tcl), on the first round's routed and
-# extracted database: threshold-voltage swaps for setup and hold, and buffers for slew, whose nets alone are routed
-# again, at most 20 iterations an attempt, an attempt that names no new net widening the next to the nets within 1 um
-# of its violations
-ECO_LAST := $(if $(filter gsb_cpt,$(LEVEL)),5_eco2,5_eco)
-ifeq ($(ECO_LAST),5_eco2)
+# a level's second round of the routed repair (flow/LEVEL/eco2.tcl), on the first round's routed and extracted
+# database, whose changed nets alone are routed again, at most 20 iterations an attempt, an attempt that names no new
+# net widening the next to the nets within 1 um of its violations
+# - the compact outline: threshold-voltage swaps for setup and hold, found in a session of their own, and buffers for
+#   slew
+# - the grade: a copy of the driver for the far sinks of a leaf over the clock slew goal, and a buffer beside the
+#   driver of a net over the slew goal
+ECO2_LEVELS := gsb_cpt gsb_1g0
+ECO_LAST := $(if $(filter $(ECO2_LEVELS),$(LEVEL)),5_eco2,5_eco)
+ECO2_SCRIPT := flow/$(LEVEL)/eco2.tcl
+ECO2_INPUTS :=
+ECO2_ENV :=
+ifeq ($(LEVEL),gsb_cpt)
 $(eval $(call stage_hash,eco2_swaps,$(BLOCK_DIR)/5_eco.odb $(BLOCK_DIR)/5_eco.spef $(SESSION) flow/lib/scan.tcl \
   flow/lib/clocks.tcl flow/lib/eco.tcl flow/gsb_cpt/eco2.tcl))
 $(BLOCK_DIR)/5_eco2_swaps.txt: $(BLOCK_DIR)/hash/eco2_swaps
 	$(call run_stage,5_eco2_swaps,CORNERS="$(HOLD_CORNERS)" ECO2_STEP=swaps $(OPENROAD) flow/gsb_cpt/eco2.tcl)
-$(eval $(call stage_hash,eco2,$(BLOCK_DIR)/5_eco.odb $(BLOCK_DIR)/5_eco.spef $(BLOCK_DIR)/5_eco2_swaps.txt $(SESSION) \
-  flow/lib/scan.tcl flow/lib/clocks.tcl flow/lib/eco.tcl flow/gsb_cpt/eco2.tcl))
+ECO2_INPUTS := $(BLOCK_DIR)/5_eco2_swaps.txt
+ECO2_ENV := ECO2_STEP=place
+endif
+ifeq ($(ECO_LAST),5_eco2)
+$(eval $(call stage_hash,eco2,$(BLOCK_DIR)/5_eco.odb $(BLOCK_DIR)/5_eco.spef $(ECO2_INPUTS) $(SESSION) \
+  flow/lib/scan.tcl flow/lib/clocks.tcl flow/lib/eco.tcl flow/lib/snapshot.tcl $(ECO2_SCRIPT)))
 $(BLOCK_DIR)/5_eco2_place.odb: $(BLOCK_DIR)/hash/eco2
-	$(call run_stage,5_eco2_place,CORNERS="$(HOLD_CORNERS)" ECO2_STEP=place $(OPENROAD) flow/gsb_cpt/eco2.tcl)
+	$(call run_stage,5_eco2_place,CORNERS="$(HOLD_CORNERS)" $(ECO2_ENV) $(OPENROAD) $(ECO2_SCRIPT))
 $(BLOCK_DIR)/5_eco2.guide $(BLOCK_DIR)/5_eco2_nets.txt $(BLOCK_DIR)/5_eco2_cells.txt: $(BLOCK_DIR)/5_eco2_place.odb
 
 $(eval $(call stage_hash,eco2_route,$(BLOCK_DIR)/5_eco2_place.odb $(BLOCK_DIR)/5_eco2.guide $(BLOCK_DIR)/5_eco2_nets.txt \
