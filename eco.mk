@@ -104,41 +104,46 @@ $(ECO1_DIR)/6_final_eco1.png: $(ECO1_DIR)/6_final.def $(ECO1_DIR)/5_eco_cells.tx
 eco1: $(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final_eco1.png $(ECO1_DIR)/6_final.png $(ECO1_DIR)/6_final.gds $(ECO1_EXCEPT) \
   $(ECO1_DIR)/reports/eco1_extent.txt
 
-# hand-off views of the ECO's database, each corner's timing model in a session of its own
-ECO1_VIEWS := $(ECO1_DIR)/views
-$(eval $(call eco1_hash,abstract,$(ECO1_DIR)/6_final.odb $(SESSION) flow/stages/abstract.tcl))
-$(ECO1_VIEWS)/gsb.lef: $(ECO1_DIR)/hash/abstract
-	@mkdir -p $(ECO1_VIEWS)
-	$(call eco1_stage,7_abstract,BUILD_DIR=$(ECO1_DIR) $(OPENROAD) flow/stages/abstract.tcl)
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco1_hash,timing_model_$(corner),$(ECO1_DIR)/6_final.odb \
-  $(ECO1_DIR)/6_final.spef $(SESSION) flow/stages/timing_model.tcl)))
-$(ECO1_VIEWS)/gsb_%.lib: $(ECO1_DIR)/hash/timing_model_%
-	@mkdir -p $(ECO1_VIEWS)
-	$(call eco1_stage,7_timing_model_$*,BUILD_DIR=$(ECO1_DIR) CORNERS=$* $(OPENROAD) flow/stages/timing_model.tcl)
-$(eval $(call eco1_hash,netlist_view,$(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.spef $(SESSION) \
-  flow/stages/netlist_view.tcl))
-$(ECO1_VIEWS)/gsb.v: $(ECO1_DIR)/hash/netlist_view
-	@mkdir -p $(ECO1_VIEWS)
-	$(call eco1_stage,7_netlist_view,BUILD_DIR=$(ECO1_DIR) $(OPENROAD) flow/stages/netlist_view.tcl)
-$(ECO1_VIEWS)/gsb_pg.v $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/gsb_$(corner).spef): $(ECO1_VIEWS)/gsb.v
-$(foreach mode,$(VIEW_MODES),$(eval $(call eco1_hash,sdc_view_$(mode),$(ECO1_DIR)/6_final.odb $(SESSION) \
+# hand-off views of an ECO's final database, each corner's timing model in a session of its own, and what the top
+# must take again: those views against the views of the release that the ECO was made on
+# $(1) the ECO (eco1, eco2), $(2) its build folder, $(3) the settings of its sessions, $(4) the files that its sessions
+# read, $(5) the target of the views that it is compared with, $(6) their folder, $(7) options of the comparison
+define eco_views
+$$(eval $$(call $(1)_hash,abstract,$(2)/6_final.odb $(4) flow/stages/abstract.tcl))
+$(2)/views/gsb.lef: $(2)/hash/abstract
+	@mkdir -p $(2)/views
+	$$(call $(1)_stage,7_abstract,$(3) BUILD_DIR=$(2) $$(OPENROAD) flow/stages/abstract.tcl)
+$$(foreach corner,$$(VIEW_CORNERS),$$(eval $$(call $(1)_hash,timing_model_$$(corner),$(2)/6_final.odb \
+  $(2)/6_final.spef $(4) flow/stages/timing_model.tcl)))
+$(2)/views/gsb_%.lib: $(2)/hash/timing_model_%
+	@mkdir -p $(2)/views
+	$$(call $(1)_stage,7_timing_model_$$*,$(3) BUILD_DIR=$(2) CORNERS=$$* $$(OPENROAD) flow/stages/timing_model.tcl)
+$$(eval $$(call $(1)_hash,netlist_view,$(2)/6_final.odb $(2)/6_final.spef $(4) flow/stages/netlist_view.tcl))
+$(2)/views/gsb.v: $(2)/hash/netlist_view
+	@mkdir -p $(2)/views
+	$$(call $(1)_stage,7_netlist_view,$(3) BUILD_DIR=$(2) $$(OPENROAD) flow/stages/netlist_view.tcl)
+$(2)/views/gsb_pg.v $$(foreach corner,$$(VIEW_CORNERS),$(2)/views/gsb_$$(corner).spef): $(2)/views/gsb.v
+$$(foreach mode,$$(VIEW_MODES),$$(eval $$(call $(1)_hash,sdc_view_$$(mode),$(2)/6_final.odb $(4) \
   flow/stages/sdc_view.tcl)))
-$(ECO1_VIEWS)/gsb_%.sdc: $(ECO1_DIR)/hash/sdc_view_%
-	@mkdir -p $(ECO1_VIEWS)
-	$(call eco1_stage,7_sdc_view_$*,BUILD_DIR=$(ECO1_DIR) MODE=$* $(OPENROAD) flow/stages/sdc_view.tcl)
-$(ECO1_VIEWS)/gsb.gds: $(ECO1_DIR)/6_final.gds
-	@mkdir -p $(ECO1_VIEWS)
-	cp $< $@
+$(2)/views/gsb_%.sdc: $(2)/hash/sdc_view_%
+	@mkdir -p $(2)/views
+	$$(call $(1)_stage,7_sdc_view_$$*,$(3) BUILD_DIR=$(2) MODE=$$* $$(OPENROAD) flow/stages/sdc_view.tcl)
+$(2)/views/gsb.gds: $(2)/6_final.gds
+	@mkdir -p $(2)/views
+	cp $$< $$@
 
-# what the top must take again: the views of release 1.1 against those of release 1.0
-$(ECO1_VIEWS)/changes.txt: views $(ECO1_VIEWS)/gsb.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/gsb_$(corner).lib \
-  $(ECO1_VIEWS)/gsb_$(corner).spef) $(ECO1_VIEWS)/gsb.v $(ECO1_VIEWS)/gsb_pg.v \
-  $(foreach mode,$(VIEW_MODES),$(ECO1_VIEWS)/gsb_$(mode).sdc) $(ECO1_VIEWS)/gsb.gds scripts/compare_views.py
-	python3 scripts/compare_views.py $(VIEW_DIR) $(ECO1_VIEWS) | tee $@
+$(1)_VIEW_FILES := $(2)/views/gsb.lef $$(foreach corner,$$(VIEW_CORNERS),$(2)/views/gsb_$$(corner).lib \
+  $(2)/views/gsb_$$(corner).spef) $(2)/views/gsb.v $(2)/views/gsb_pg.v \
+  $$(foreach mode,$$(VIEW_MODES),$(2)/views/gsb_$$(mode).sdc) $(2)/views/gsb.gds
+$(2)/views/changes.txt: $(5) $$($(1)_VIEW_FILES) scripts/compare_views.py
+	python3 scripts/compare_views.py $(7) $(6) $(2)/views | tee $$@
 
-eco1-views: $(ECO1_VIEWS)/gsb.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/gsb_$(corner).lib \
-  $(ECO1_VIEWS)/gsb_$(corner).spef) $(ECO1_VIEWS)/gsb.v $(ECO1_VIEWS)/gsb_pg.v \
-  $(foreach mode,$(VIEW_MODES),$(ECO1_VIEWS)/gsb_$(mode).sdc) $(ECO1_VIEWS)/gsb.gds $(ECO1_VIEWS)/changes.txt
+$(1)-views: $$($(1)_VIEW_FILES) $(2)/views/changes.txt
+endef
+
+# release 1.1's views against release 1.0's
+ECO1_VIEWS := $(ECO1_DIR)/views
+$(eval $(call eco_views,eco1,$(ECO1_DIR),,$(SESSION),views,$(VIEW_DIR)))
 
 # the ECO's sign-off, then the own checks on its final database and its patched RTL
 signoff-eco1: eco1

@@ -162,6 +162,10 @@ $(ECO2_DIR)/6_final_eco2.png: $(ECO2_DIR)/6_final.def $(ECO2_DIR)/5_eco_cells.tx
 eco2: $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.gds $(ECO2_EXCEPT) $(ECO2_DIR)/reports/eco2_extent.txt \
   $(ECO2_DIR)/6_final_eco2.png
 
+# release 1.3's views against release 1.1's. the new crossing's constraint changes the constraints of each mode
+.PHONY: eco2-views
+$(eval $(call eco_views,eco2,$(ECO2_DIR),LEVEL=$(ECO2_LEVEL),$(ECO2_SESSION),eco1-views,$(ECO1_VIEWS),--new-constraints))
+
 # the ECO's sign-off, then the own checks on its final database and its patched RTL
 signoff-eco2: eco2
 	$(ECO2_SIGNOFF) -j 8 --out build/signoff/gsb_eco2 | tee build/signoff-gsb_eco2.log
