@@ -28,8 +28,16 @@ apply_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
-# extracted parasitics of the first round's route
+# guides of every net
+# the first round routed every signal net again from the guides of its own global route, and the tree's nets kept
+# their wires and lost their guides. the route of this round takes up a kept net whose M1 or M2 wires lie over a new
+# cell (flow/stages/eco_route.tcl), and a net of the tree taken up so had no guide and stayed unrouted (the first
+# route of grade-mend-2: clknet_leaf_24_u_drain.g_slot[1].u_slot_gate.gated_clk, 13 pins).
+# so a global route of every net gives each its guides before the incremental one starts
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_eco2_guides_congestion.rpt
 global_route -start_incremental
+
+# extracted parasitics of the first round's route
 estimate_parasitics -placement
 foreach corner [sta::scenes] {
   read_spef -corner $corner $build_dir/5_eco.spef
