@@ -160,7 +160,7 @@ ECO2_INPUTS := $(BLOCK_DIR)/5_eco2_swaps.txt
 ECO2_ENV := ECO2_STEP=place
 endif
 ifeq ($(ECO_LAST),5_eco2)
-$(eval $(call stage_hash,eco2,$(BLOCK_DIR)/5_eco.odb $(BLOCK_DIR)/5_eco.spef $(ECO2_INPUTS) $(SESSION) \
+$(eval $(call stage_hash,eco2,$(BLOCK_DIR)/5_eco.odb $(BLOCK_DIR)/5_eco.spef $(BLOCK_DIR)/5_eco.guide $(ECO2_INPUTS) $(SESSION) \
   flow/lib/scan.tcl flow/lib/clocks.tcl flow/lib/eco.tcl flow/lib/snapshot.tcl $(ECO2_SCRIPT)))
 $(BLOCK_DIR)/5_eco2_place.odb: $(BLOCK_DIR)/hash/eco2
 	$(call run_stage,5_eco2_place,CORNERS="$(HOLD_CORNERS)" $(ECO2_ENV) $(OPENROAD) $(ECO2_SCRIPT))

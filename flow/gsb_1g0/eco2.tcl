@@ -30,11 +30,13 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 # guides of every net
 # the first round routed every signal net again from the guides of its own global route, and the tree's nets kept
-# their wires and lost their guides. the route of this round takes up a kept net whose M1 or M2 wires lie over a new
-# cell (flow/stages/eco_route.tcl), and a net of the tree taken up so had no guide and stayed unrouted (the first
-# route of grade-mend-2: clknet_leaf_24_u_drain.g_slot[1].u_slot_gate.gated_clk, 13 pins).
-# so a global route of every net gives each its guides before the incremental one starts
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_eco2_guides_congestion.rpt
+# their wires and lost their guides in its database. the incremental global route starts from the guides in the
+# database and writes guides only for the nets that it has, and the route of this round takes up a kept net whose
+# M1 or M2 wires lie over a new cell (flow/stages/eco_route.tcl): a net of the tree taken up so had no guide and
+# stayed unrouted (the first route of grade-mend-2: clknet_leaf_24_u_drain.g_slot[1].u_slot_gate.gated_clk, 13
+# pins, with 0 violations). so every net gets back the guides of the first round's global route, which its wires
+# follow, before the incremental one starts
+read_guides $build_dir/5_eco.guide
 global_route -start_incremental
 
 # extracted parasitics of the first round's route
