@@ -23,20 +23,20 @@ gsb_1g0,bench_fill_latency,2
 gsb_1g0,bench_load_latency,6
 gsb_1g0,bench_load_rate,1.5
 gsb_1g0,bench_store_rate,1
-gsb_1g0,cell_area_um2,5935.65
+gsb_1g0,cell_area_um2,5946.19
 gsb_1g0,core_area_um2,16951.4
 gsb_1g0,die_area_um2,18168
 gsb_1g0,die_aspect_ratio,2
-gsb_1g0,excepted_endpoints,822
-gsb_1g0,exceptions,10
-gsb_1g0,hold_slack_ns,0.006934
-gsb_1g0,max_delays_ns,21
+gsb_1g0,excepted_endpoints,830
+gsb_1g0,exceptions,12
+gsb_1g0,hold_slack_ns,0.006681
+gsb_1g0,max_delays_ns,31
 gsb_1g0,period_ns,1
-gsb_1g0,power_mw,155.869
-gsb_1g0,setup_slack_ns,0.020572
-gsb_1g0,synth_cells,33045
-gsb_1g0,timed_endpoints,33144
-gsb_1g0,wire_length_um,503045
+gsb_1g0,power_mw,155.87
+gsb_1g0,setup_slack_ns,0.007873
+gsb_1g0,synth_cells,33182
+gsb_1g0,timed_endpoints,33176
+gsb_1g0,wire_length_um,496912
 gsb_eco1,bench_drain_rate,0.5
 gsb_eco1,bench_fill_latency,2
 gsb_eco1,bench_load_latency,6
