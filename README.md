@@ -362,7 +362,13 @@ their expected failures. The digest comparison's bad input runs too.
 
 `make place` runs the flow through detailed placement, stage by stage, and
 `make model` runs the protocol models. `make route eco final gds` continues
-through detailed routing, the repair on the routed database and fill. `make
+through detailed routing, the repair on the routed database and fill. The
+grade's repair on the routed database has a second round
+(`flow/gsb_1g0/eco2.tcl`) on the first round's extracted route: a leaf of the
+tree with a sink over 60 ps of clock slew at SS gives its far sinks to a copy
+of its driver placed among them, a net with a pin over 95% of the slew limit
+at SS gets a buffer beside its driver for its far loads, and only the changed
+nets and the nets over the new cells are routed again. `make
 signoff` runs every stage of release 1.0 to the layout stream, its whole
 sign-off and the project's own checks on its final database (scan shift
 through every chain, the four-state simulation and the target checks), and
@@ -397,10 +403,13 @@ with `signoff run --early`, and the floorplan checks with their bad cases
 SPEF per corner, SDC per mode and the GDS), each checked on read-back, and
 `make eco1-views` writes those of release 1.1 under `build/gsb_eco1/views` and
 compares them with release 1.0's (`scripts/compare_views.py`, written to
-`changes.txt`), and `make views-1g0` does the same for the grade, whose
-abstract must equal release 1.0's while its constraints may differ. `make integration-figures` prints the figures of the
+`changes.txt`), `make eco2-views` writes those of ECO 2 under
+`build/gsb_eco2/views` and compares them with release 1.1's, whose constraints
+the new crossing's exception changes, and `make views-1g0` does the same for
+the grade against release 1.0's, whose abstract it must equal while its
+constraints may differ. `make integration-figures` prints the figures of the
 integration notes. `make formal` and `make formal-eco1` prove the formal
-properties, `make record`, `make record-eco1` and `make record-1g0` write
+properties, `make record`, `make record-eco1`, `make record-eco2` and `make record-1g0` write
 `runs/signoff.csv` from a passing run, and `make release`, `make release-eco1`
 and `make release-1g0` apply the release bars.
 
