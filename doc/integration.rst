@@ -876,20 +876,19 @@ The models leave out the following, and a top must allow for it:
   The macros' leakage, 2.320 mW at every corner, comes from the typical view
   and is an estimate, as the Liberty comment says.
 
-Release 1.3, in progress
-------------------------
+Release 1.3
+-----------
 
 Release 1.3 mends the configuration crossing (interface document, Resets).
 In releases 1.0 to 1.2, after a reset of one side alone, the other side could
 take CTRL, counter snapshots or clears loaded before that reset. ECO 2 makes
-the change on release 1.1's final database. It keeps the ports, pins, pin
-order, outline, clock tree and every kept cell's place, adds 55 cells and
-removes 5 in the crossing's corner of the die (x 104.1 to 113.7 um, y 2.2 to
-18.4 um), and routes 163 nets again (eco2-1, a development build). The
-grade built from the mended sources is not yet signed off
-(grade-mend-1).
+the change on release 1.1's final database, and the grade of release 1.3 is
+built from the mended sources. The figures below are those of the release run
+clean-5: the whole sign-off of each level, and the comparison of ECO 2's
+views with release 1.1's (``runs/eco2-views-clean-5.txt``) and of the grade's
+with release 1.0's (``runs/views-1g0-clean-5.txt``).
 
-The top changes two things for release 1.3:
+The top changes two things for release 1.3, at either level:
 
 - At power-up ``cfg_rst_n`` must have been asserted at least one ``cfg_clk``
   cycle before ``rst_n`` is released. Otherwise the core can take CTRL from
@@ -898,11 +897,84 @@ The top changes two things for release 1.3:
   from the core's domain reset register into the synchronizer on
   ``cfg_clk``, with no hold check. The path lies inside the block.
 
+.. list-table:: ECO 2 (clean-5)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - release 1.3, ``gsb_eco2``, against release 1.1
+   * - cells added, removed
+     - 55 added, 5 removed, none moved or resized
+   * - area of the added cells
+     - 6.2 um2 of cells within x 104.1 to 113.7 um and y 2.2 to 18.4 um, in the crossing's corner of the die
+   * - nets rerouted
+     - 159: the nets that the patch changed, the kept nets whose M1 or M2 wires lay over a changed cell, and neighbours that the router moved
+   * - layers of the changed nets' wires
+     - M2 163.0 um, M3 239.9 um, M4 107.2 um, M5 0.8 um
+   * - ports, pins, pin order, outline, clock tree
+     - unchanged (frozen check)
+   * - setup at SS, hold at SS, TT and FF
+     - +6.1 ps (release 1.1: +6.0 ps); +29.3, +16.9, +9.5 ps (release 1.1: the same)
+
+``make eco2-views`` builds ECO 2's views with the same stages and checks as
+release 1.1's, in sessions that read ECO 2's constraints, and compares them
+with release 1.1's (``scripts/compare_views.py --new-constraints``). The
+abstract is the same file, so the top's floorplan, pin access and power
+connection stay as they are. The top must take these views again:
+
+- the netlists (55 cells added and 5 removed, 5 reconnected), the
+  SPEF files and the GDS;
+- the SDC files, which gain the exception above, list the new flip-flops in the existing
+  exceptions of the crossing, and take another ``cfg_clk`` register as the
+  reference pin of the ring ports' delays, since the constraints name the
+  register at the mean arrival of ``cfg_clk``, which the new flip-flops move;
+- the timing models. 87 of the 1,997 arcs at SS, 87 at TT and 94 at FF move
+  by more than 0.5 ps and 1%. The 26 that move by more than 5 ps at SS are
+  all setup and hold constraints of fill-bus inputs, by up to +30.0 ps
+  (``fill_in_data[24]``): their nets run along the south edge through the
+  region of the changed cells, and the route took some of them up and routed
+  them again, as ECO 1's did. Six pin capacitances move by more than 1% at
+  each corner.
+
 The eight flip-flops that ECO 2 adds, the ages of the pending clears and the
 two stages of the new synchronizer, are not on the scan chains, which keep
 their 819 flip-flops each, so their stuck-at faults are not covered by scan.
-The views of ECO 2 were not built in this development build, so the
-comparison with release 1.1's views is still to be made.
+
+The grade of release 1.3 replaces release 1.2's in the top as release 1.2's
+replaced release 1.0: its abstract is release 1.0's file, and its ports,
+budgets, clock and supplies are those of the section Release 1.2. Its other
+views are its own and differ from release 1.2's in every file, since the
+mended netlist was placed and routed anew. Against release 1.0's views
+(``make views-1g0``), 1,947 of 1,997 arcs move at SS, 1,925 at TT and 1,921
+at FF, the largest the clock-to-output arc of ``l1w_be[26]``, +196.7 ps at SS
+(release 1.2's grade: up to +171 ps, on fill-bus inputs). The output budget
+of 450 ps is met with +172.3 ps of setup at SS to spare in the sign-off.
+
+.. list-table:: The grade of release 1.3 against release 1.2's (clean-5 and clean-3)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup at SS, hold at SS, TT and FF
+     - +20.6 ps; +10.8, +14.1, +6.9 ps
+     - +7.9 ps; +6.7, +9.8, +8.0 ps
+   * - port registers from the mean ``clk`` arrival at SS, clock slew at TT
+     - 36.0 ps, 39.0 ps
+     - 37.4 ps, 38.3 ps
+   * - power at the workload, TT, 1.0 GHz
+     - 155.9 mW, 129.6 mW in the macros
+     - 155.9 mW, 129.6 mW in the macros
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 2.50% (17.5 mV) and 2.17%
+     - 2.49% (17.5 mV) and 2.17%
+   * - placed cells, SLVT
+     - 39,325, 1.1%
+     - 39,766, 1.0%
+   * - instances in ``gsb.v``
+     - 39,343
+     - 39,784
 
 Not checked
 -----------
