@@ -106,12 +106,12 @@ eco2-cone: $(ECO2_DIR)/eco2_cone.txt
 # release 1.1's final database with the old cones replaced and the new flops on the cfg_clk tree, placed, repaired
 # and globally routed
 $(eval $(call eco2_hash,patch,$(ECO2_START) $(ECO2_DIR)/eco2_cone.txt $(ECO2_SESSION) flow/lib/scan.tcl \
-  flow/lib/clocks.tcl eco/eco2/patch.tcl))
+  flow/lib/clocks.tcl eco/eco2/scan.tcl eco/eco2/patch.tcl))
 $(ECO2_DIR)/5_eco_place.odb: $(ECO2_DIR)/hash/patch
 	$(call eco2_stage,eco2_patch,LEVEL=$(ECO2_LEVEL) CORNERS="$(HOLD_CORNERS)" BUILD_DIR=$(ECO2_DIR) \
 	  ECO_START=$(ECO2_START) ECO_CONE=$(ECO2_DIR)/eco2_cone.txt $(OPENROAD) eco/eco2/patch.tcl)
-$(ECO2_DIR)/5_eco.guide $(ECO2_DIR)/5_eco_nets.txt $(ECO2_DIR)/5_eco_cells.txt $(ECO2_DIR)/eco2_removed.txt: \
-  $(ECO2_DIR)/5_eco_place.odb
+$(ECO2_DIR)/5_eco.guide $(ECO2_DIR)/5_eco_nets.txt $(ECO2_DIR)/5_eco_cells.txt $(ECO2_DIR)/eco2_removed.txt \
+  $(ECO2_DIR)/scan_chains.tsv: $(ECO2_DIR)/5_eco_place.odb
 eco2-place: $(ECO2_DIR)/5_eco_place.odb
 
 # detailed route of the changed nets, with the route stage of the routed repair
@@ -170,9 +170,9 @@ $(eval $(call eco_views,eco2,$(ECO2_DIR),LEVEL=$(ECO2_LEVEL),$(ECO2_SESSION),eco
 signoff-eco2: eco2
 	$(ECO2_SIGNOFF) -j 8 --out build/signoff/gsb_eco2 | tee build/signoff-gsb_eco2.log
 	$(MAKE) check-targets TARGET_DB=$(ECO2_DIR)/6_final.odb
-	bash scripts/scan_shift.sh $(ECO2_DIR)/6_final.odb $(BLOCK_DIR)/scan_chains.tsv build/scan-eco2
+	bash scripts/scan_shift.sh $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/scan_chains.tsv build/scan-eco2
 	bash tests/targets_expect_failure.sh $(ECO2_DIR)/6_final.odb build/targets-cases-eco2
-	bash tests/scan/expect_failure.sh $(ECO2_DIR)/6_final.odb $(BLOCK_DIR)/scan_chains.tsv build/scan-cases-eco2
+	bash tests/scan/expect_failure.sh $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/scan_chains.tsv build/scan-cases-eco2
 	$(MAKE) fourstate-eco2 test-fourstate-eco2 formal-eco2 test-formal-eco2 test-eco2-registers
 	@tail -1 build/signoff-gsb_eco2.log | grep -qE "SIGNOFF (PASS|OPEN)"
 

@@ -1,6 +1,7 @@
 source flow/lib/session.tcl
 source flow/lib/scan.tcl
 source flow/lib/clocks.tcl
+source eco/eco2/scan.tcl
 
 # release 1.1's final database, with the crossing's changed cones and its new flip-flops taken from the patched
 # netlist. the constraints are read once the new synchronizer exists, since they name its first stage
@@ -156,15 +157,15 @@ proc eco_name {name} {
 }
 
 # new flip-flops
-# they take the patched netlist's names and its plain DFFHQNx1 master and stay off the scan chains, which keep
-# release 1.0's stitching, so scan does not test the eight new flops
+# they take the patched netlist's names and the scan twin of its master, as the flow's scan stage swaps every flop,
+# and are stitched into chain 7 once their clocks are connected
 set added {}
 foreach flop $new_flops {
   lassign $flop name master_name pins
   if {[$block findInst $name] ne "NULL"} {
     error "an instance named $name is already in the database"
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  set inst [odb::dbInst_create $block [$db findMaster [scan_twin $master_name]] $name]
   [$inst findITerm QN] connect [odb::dbNet_create $block [eco_name [dict get $pins QN]]]
   dict set added $name $inst
 }
@@ -447,6 +448,9 @@ dict for {name net_name} $leaf_of {
 
 # constraints and estimates
 read_constraints func
+
+# the new flip-flops on the scan chains
+set restitched [stitch_new_flops [lmap name $flop_names { dict get $added $name }]]
 set_estimate_rc
 apply_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -509,7 +513,14 @@ set register_pins [lmap root $roots { get_pins [string map {\\ ""} [lindex $root
 if {[llength [concat {*}$register_pins]] != [llength $roots]} {
   error "[llength [concat {*}$register_pins]] of [llength $roots] register D pins found by name"
 }
-set register_pins [concat {*}$register_pins]
+# and the scan inputs that the stitch connected again
+set scan_pins [lmap inst $restitched {
+  get_pins [string map {\\ ""} [$inst getName]]/[expr {[string match DLL* [[$inst getMaster] getName]] ? "D" : "SI"}]
+}]
+if {[llength [concat {*}$scan_pins]] != [llength $restitched]} {
+  error "[llength [concat {*}$scan_pins]] of [llength $restitched] scan input pins found by name"
+}
+set register_pins [concat {*}$register_pins {*}$scan_pins]
 report_checks -to $register_pins -digits 1 > $build_dir/reports/eco2_registers_before.rpt
 report_checks -to $register_pins -path_delay min -digits 1 >> $build_dir/reports/eco2_registers_before.rpt
 
@@ -568,6 +579,7 @@ close $handle
 set handle [open $build_dir/eco2_removed.txt w]
 puts $handle [join [lsort [dict keys $removed]] \n]
 close $handle
+write_scan_chains 8 $build_dir/scan_chains.tsv
 report_stage eco2_patch 0
 write_db $build_dir/5_eco_place.odb
 

@@ -13,8 +13,8 @@ for case_file in tests/cases/scan/*.awk; do
   if bash scripts/scan_shift.sh "$db" "$out/$name.tsv" "$out/$name" > "$out/$name.log" 2>&1; then
     echo "FAIL $name: the scan shift check passed on a bad input"
     status=1
-  elif grep -q "^SCAN FAIL: chain" "$out/$name.log"; then
-    echo "PASS $name: failed as expected ($(grep -m1 '^SCAN FAIL: chain' "$out/$name.log"))"
+  elif grep -qE "^SCAN FAIL: (chain|coverage)" "$out/$name.log"; then
+    echo "PASS $name: failed as expected ($(grep -m1 -E '^SCAN FAIL: (chain|coverage)' "$out/$name.log"))"
   else
     echo "FAIL $name: the check did not run to a verdict"
     status=1
