@@ -61,17 +61,17 @@ gsb_eco2,bench_fill_latency,2
 gsb_eco2,bench_load_latency,6
 gsb_eco2,bench_load_rate,1.5
 gsb_eco2,bench_store_rate,1
-gsb_eco2,cell_area_um2,5874.97
+gsb_eco2,cell_area_um2,5875.84
 gsb_eco2,core_area_um2,16951.4
 gsb_eco2,die_area_um2,18168
 gsb_eco2,die_aspect_ratio,2
-gsb_eco2,excepted_endpoints,826
+gsb_eco2,excepted_endpoints,830
 gsb_eco2,exceptions,12
-gsb_eco2,hold_slack_ns,0.008583
+gsb_eco2,hold_slack_ns,0.009521
 gsb_eco2,max_delays_ns,31.111
 gsb_eco2,period_ns,1.111
-gsb_eco2,power_mw,140.195
-gsb_eco2,setup_slack_ns,0.003185
+gsb_eco2,power_mw,140.197
+gsb_eco2,setup_slack_ns,0.006171
 gsb_eco2,synth_cells,33182
-gsb_eco2,timed_endpoints,33160
-gsb_eco2,wire_length_um,503278
+gsb_eco2,timed_endpoints,33176
+gsb_eco2,wire_length_um,503292

@@ -103,7 +103,8 @@ what = "unread_input"
 names = ["st_req_addr[0]", "st_req_addr[1]", "st_req_addr[2]", "ld0_req_addr[0]", "ld0_req_addr[1]", "ld0_req_addr[2]", "ld1_req_addr[0]", "ld1_req_addr[1]", "ld1_req_addr[2]"]
 reason = "stores and loads address one aligned word, so the byte address bits below it are ignored"
 
-# ECO 2 on release 1.1's final database: only the crossing's handshake and clear cones change
+# ECO 2 on release 1.1's final database: only the crossing's handshake and clear cones change, and the scan links
+# around its new flip-flops
 [frozen]
 start = "build/gsb_eco1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -133,9 +134,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the patch routes 82 changed nets, four cfg_clk leaf nets among them, and the route stage the 75 kept nets over the
-# changed cells, 157 in all, and the router moved 6 more (163 in eco2-full). ECO 1's router moved 39% more nets than
-# it was given, so that share above the 157 is allowed
+# the patch routes 87 changed nets, four cfg_clk leaf nets and the changed scan links among them, and the route stage
+# the 70 kept nets over the changed cells, 157 in all, and the router moved 4 more (161 in scan-eco2-1). ECO 1's
+# router moved 39% more nets than it was given, so that share above the 157 is allowed
 [[goal]]
 figure = "nets_rerouted"
 max = 220
