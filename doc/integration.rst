@@ -9,10 +9,13 @@ provide and what the hand-off views contain. The cycle-level behaviour is in
 the interface document (Gerbil-GSB interface), and the structure, floorplan and
 clocking in the specification (Gerbil-GSB specification).
 
-Three releases of the block are signed off. Release 1.0 (commit db8982c) is
+Five releases of the block are signed off. Release 1.0 (commit db8982c) is
 the block as frozen, release 1.1 is release 1.0 with ECO 1, which makes the
-replay counters saturate (see Release 1.1 below), and release 1.2 adds the
-1.0 GHz grade ``gsb_1g0`` of release 1.1 (see Release 1.2 below). The figures of these notes
+replay counters saturate (see Release 1.1 below), release 1.2 adds the
+1.0 GHz grade ``gsb_1g0`` of release 1.1 (see Release 1.2 below), release 1.3
+mends the configuration crossing by ECO 2 and builds the grade from the
+mended sources (see Release 1.3 below), and release 1.4 makes ECO 2 again with
+its new flip-flops on the scan chains (see Release 1.4 below). The figures of these notes
 are those of release 1.0 in the release run clean-3, ``make signoff`` in a
 fresh clone with an empty build folder on an AMD EPYC (family 25, model 1,
 stepping 1) with 15 cores, with release 1.0 and ECO 1 built at 8 threads. It
@@ -332,8 +335,7 @@ the pipe has no reset. Its budget is 555 ps on each side.
 Scan
 ----
 
-The block has full scan in eight chains of 819 flip-flops each (run clean-3,
-the scan shift on the final database). Chain *i* runs from ``scan_in[i]`` to
+The block has eight scan chains. Chain *i* runs from ``scan_in[i]`` to
 ``scan_out[i]``. In shift mode ``scan_en`` is high and both clocks run at
 10 ns in phase. Chain 7 starts with the ``cfg_clk`` flip-flops and passes the
 lockup latch ``u_scan_lockup7`` (``DLLx1``, on ``cfg_clk``) before its ``clk``
@@ -341,6 +343,45 @@ flip-flops. Each ``scan_out`` bit leaves through an AND gate with ``scan_en``
 (``u_scan_out_gate0`` to ``u_scan_out_gate7``), so it is low in functional
 mode. ``scan_en`` is also the test enable of every clock gate, and the
 functional SDC holds it at 0.
+
+The chain lengths are each level's own, and the top's scan patterns must
+use those of the level that it places. A bit shifted into ``scan_in[i]``
+leaves ``scan_out[i]`` after as many ``clk`` cycles as chain *i* has
+flip-flops (the lockup latch adds none). Every scan flip-flop (``SDFH``) has
+only an inverted output, so a chain of odd length gives the bit inverted,
+and one of even length gives it as it went in. The figures are those of the
+scan shift on each final database, which also compares the chains with the
+netlist's flip-flops.
+
+.. list-table:: Scan chains by level
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - level
+     - chains 0 to 6
+     - chain 7
+     - ``scan_out`` against ``scan_in``
+     - flip-flops on a chain
+   * - releases 1.0 and 1.1, and release 1.2's grade (clean-3 and clean-5)
+     - 819 each
+     - 819
+     - inverted on every chain
+     - all 6,552
+   * - release 1.3, ``gsb_eco2`` (clean-5)
+     - 819 each
+     - 819
+     - inverted on every chain
+     - 6,552 of 6,560: ECO 2's eight flip-flops are on no chain
+   * - release 1.4, ``gsb_eco2`` (clean-7)
+     - 819 each
+     - 827, ECO 2's eight flip-flops among its ``cfg_clk`` head
+     - inverted on every chain
+     - all 6,560
+   * - the grade of releases 1.3 and 1.4 (clean-5 and clean-7)
+     - 820 each
+     - 820
+     - as shifted in, on every chain
+     - all 6,560
 
 Configuration ring
 ------------------
@@ -482,7 +523,7 @@ Release 1.2 adds ``gsb_1g0``, the function of release 1.1 with ``clk`` at
 1000 ps. It takes release 1.0's place in the chip top unchanged, since its
 abstract is the same file (``make views-1g0``, run clean-3). The ports, pins,
 pin order, outline and supply pins are those of release 1.0, and so are the 18
-macros, the eight scan chains of 819 flip-flops, the configuration ring, the
+macros, the eight scan chains (section Scan), the configuration ring, the
 resets and every latency and rate in cycles (load response in six cycles,
 fill bus in two). ``cfg_clk`` and the shift mode are unchanged.
 
@@ -936,10 +977,6 @@ connection stay as they are. The top must take these views again:
   them again, as ECO 1's did. Six pin capacitances move by more than 1% at
   each corner.
 
-The eight flip-flops that ECO 2 adds, the ages of the pending clears and the
-two stages of the new synchronizer, are not on the scan chains, which keep
-their 819 flip-flops each, so their stuck-at faults are not covered by scan.
-
 The grade of release 1.3 replaces release 1.2's in the top as release 1.2's
 replaced release 1.0: its abstract is release 1.0's file, and its ports,
 budgets, clock and supplies are those of the section Release 1.2. Its other
@@ -975,6 +1012,66 @@ of 450 ps is met with +172.3 ps of setup at SS to spare in the sign-off.
    * - instances in ``gsb.v``
      - 39,343
      - 39,784
+
+Release 1.4
+-----------
+
+Release 1.4 makes ECO 2 again on release 1.1's final database, with the eight
+flip-flops that it adds (the ages of the three pending clears and the two
+stages of the new synchronizer) as scan flip-flops in the ``cfg_clk`` head of
+chain 7. Its function, ports, pins, outline, abstract, budgets, clocks,
+supplies and power-up order are release 1.3's, and so are the constraints
+that the block is signed off with. The grade is release 1.3's. The figures
+are those of the release run clean-7 and of the comparison of its ECO 2
+views with release 1.1's (``make eco2-views``, ``runs/eco2-views-clean-7.txt``)
+and with release 1.3's views of clean-5 (``scripts/compare_views.py
+--new-constraints``, ``runs/eco2-views-1.3-clean-7.txt``).
+
+A top that has taken release 1.3's ``gsb_eco2`` changes these:
+
+- the scan patterns of chain 7, which is 827 flip-flops long, where
+  release 1.3's was 819 (section Scan);
+- the netlists, in which the eight flip-flops are ``SDFHx1`` instead of
+  ``DFFHQNx1`` and 13 cells are connected again on the scan chains, with no
+  instance added or removed, and the SPEF files and the GDS;
+- the SDC files, whose only change is the reference register of the delays
+  of the ``cfg_clk`` ports (the ring, ``cfg_rst_n`` and ``scan_in[7]``), the
+  register at the mean arrival of ``cfg_clk``, which the scan flip-flops'
+  clock pins move;
+- the timing models. 71 of the 1,997 arcs at SS, 76 at TT and 75 at FF move
+  by more than 0.5 ps and 1% against release 1.3's. The 16 that move by more
+  than 5 ps at SS are all setup and hold constraints of fill-bus inputs,
+  whose nets the ECO's route took up again; the largest is -31.7 ps, the
+  setup constraint of ``fill_in_data[24]``.
+
+.. list-table:: ECO 2 in releases 1.3 and 1.4, against release 1.1 (clean-5 and clean-7)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - cells added, removed
+     - 55 added, 5 removed, none moved or resized
+     - 55 added, 5 removed, none moved or resized
+   * - area of the added cells
+     - 6.2 um2 within x 104.1 to 113.7 um and y 2.2 to 18.4 um
+     - 6.8 um2 within x 104.6 to 113.7 um and y 2.2 to 18.4 um
+   * - nets rerouted
+     - 159
+     - 161
+   * - layers of the changed nets' wires
+     - M2 163.0 um, M3 239.9 um, M4 107.2 um, M5 0.8 um
+     - M2 174.1 um, M3 291.1 um, M4 149.2 um, M5 1.6 um
+   * - setup at SS, hold at SS, TT and FF
+     - +6.1 ps; +29.3, +16.9, +9.5 ps
+     - +6.2 ps; +29.3, +16.9, +9.5 ps
+   * - timing-model arcs moved at SS, TT and FF
+     - 87, 87, 94; the largest +30.0 ps (``fill_in_data[24]``)
+     - 67, 74, 78; the largest -27.9 ps (``fill_in_data[30]``, setup)
+   * - flip-flops on the scan chains
+     - 6,552 of 6,560
+     - all 6,560
 
 Not checked
 -----------

@@ -454,7 +454,8 @@ Scan
 ----
 
 In shift mode ``scan_en`` is high, both clocks run at 10 ns in phase, and
-each ``scan_out[i]`` follows ``scan_in[i]`` after the length of chain *i*.
+each ``scan_out[i]`` follows ``scan_in[i]`` after the length of chain *i*,
+inverted when that length is odd.
 Chain 7 starts with the ``cfg_clk`` flip-flops and passes a lockup latch
 before the ``clk`` flip-flops. With ``scan_en`` low every clock gate acts on
 its own enable and every ``scan_out`` bit is low. With ``scan_en`` low and both

@@ -7,18 +7,20 @@ and writes committed lines to the L1 in allocation order. It is one flat block
 on ASAP7 at 0.9 GHz (1111 ps) with 18 `fakeregfile_64x64` macros, and
 `gsb_1g0` is its 1.0 GHz grade in the same outline and pins. Release 1.3
 mends the configuration crossing by ECO 2 (`gsb_eco2`) and builds the grade
-from the mended sources. `gsb_cpt`, the function in a die of 178.20 x
+from the mended sources, and release 1.4 makes ECO 2 again with its eight new
+flip-flops on the scan chains. `gsb_cpt`, the function in a die of 178.20 x
 89.10 um, is in progress and not signed off.
 
 ![units of the routed gsb: the 18 macros in two copies, the CAM in the centre, the load pipes under their north pins, the drain and fill pipe in the east strip](runs/units.png)
 
 The picture is of the release 1.0 database (`make final`,
 `6_final_units.png`), `runs/gsb_1g0_units.png` is that of release 1.2's
-grade and `runs/gsb_1g0_release13_units.png` that of release 1.3's (clean-5).
+grade and `runs/gsb_1g0_release13_units.png` that of the grade of releases
+1.3 and 1.4 (clean-5).
 Cells whose names the flat synthesis kept are coloured by unit, and the rest
 take the unit of most of their neighbours, so unit borders are approximate.
 `runs/eco1.png` shows the cells that ECO 1 changed, and `runs/eco2.png` those
-that ECO 2 changed (clean-5).
+that ECO 2 changed (clean-7).
 
 ## Releases
 
@@ -28,6 +30,7 @@ that ECO 2 changed (clean-5).
 | 1.1 | 9c9fd9f | ECO 1: the three replay counters saturate at 0xFFFFFFFF instead of wrapping | clean-2, `make signoff` in a clean clone of f8a7b4e, moved to 9c9fd9f before its first sign-off, and again in clean-3 | SIGNOFF PASS for `gsb` and `gsb_eco1` |
 | 1.2 | dada15d | the 1.0 GHz grade `gsb_1g0` of release 1.1's function, in release 1.0's outline and pins, beside releases 1.0 and 1.1 | clean-3, `make signoff` in a clean clone of 2e9f2c2, moved forward as `runs/runs.rst` records (clean-3) | SIGNOFF PASS for `gsb` (29 checks), `gsb_eco1` (30) and `gsb_1g0` (30) |
 | 1.3 | 975df6d | ECO 2 on release 1.1 (`gsb_eco2`): the configuration crossing restarts cleanly after a reset of either side alone; the grade `gsb_1g0` built from the mended sources, with a second round of its routed repair | clean-5, `make signoff` in a clean clone of 975df6d | SIGNOFF PASS for `gsb` (29 checks), `gsb_eco1` (30), `gsb_eco2` (30) and `gsb_1g0` (30) |
+| 1.4 | 480d31b | ECO 2 made again on release 1.1 with its eight new flip-flops as scan flip-flops on chain 7, so that `gsb_eco2` has full scan; releases 1.0 and 1.1 and release 1.3's grade rebuilt beside it | clean-7, `make signoff` in a clean clone of 480d31b | SIGNOFF PASS for `gsb` (29 checks), `gsb_eco1` (30), `gsb_eco2` (30) and `gsb_1g0` (30) |
 
 Releases 1.0, 1.1 and 1.2 carry a fault of the configuration crossing: a
 reset of the receiving side held its acknowledge low, so the sender kept its
@@ -43,6 +46,16 @@ it builds: ECO 2 on release 1.1's final database, and the grade built from the
 mended sources. The grade of release 1.2 as released, with the fault, is built
 and signed off by `make signoff-1g0` at commit df088c6, the last commit that
 builds it.
+
+Release 1.3's `gsb_eco2` left the eight flip-flops that ECO 2 adds (the ages
+of the three pending clears and the two stages of the new synchronizer) off
+the scan chains, so scan did not cover them. Release 1.4 replaces it: ECO 2's
+flow creates them as scan flip-flops and stitches them into chain 7, on the
+same start database, with the same RTL, bench and four-state patches and the
+same function. Release 1.3's `gsb_eco2` as released is built and signed off
+by `make signoff` at commit 975df6d, the last commit that builds it. The
+grade is release 1.3's: its sources and flow did not change, and clean-7
+rebuilt it beside the released levels.
 
 Release 1.1 is release 1.0 with ECO 1 made on its final database. The released
 design (`rtl/`, `constraints/gsb.sdc`, `signoff/gsb.toml`) is not edited, and
@@ -76,49 +89,50 @@ patches.
 
 ## Status
 
-Release 1.3 was built and signed off in clean-5, its release run: `make
-signoff` in a clean clone of 975df6d with an empty build folder (record
-clean-5 in `runs/runs.rst`, lines in `runs/signoff-clean-5.txt`). It rebuilt
+Release 1.4 was built and signed off in clean-7, its release run: `make
+signoff` in a clean clone of 480d31b with an empty build folder (record
+clean-7 in `runs/runs.rst`, lines in `runs/signoff-clean-7.txt`). It rebuilt
 release 1.0, made ECO 1 on it and ECO 2 on ECO 1's final database, and built
 the grade from the mended sources beside them. The whole sign-offs gave
 SIGNOFF PASS for release 1.0 (`gsb`, 29 checks), release 1.1 (`gsb_eco1`,
-30), ECO 2 (`gsb_eco2`, 30) and the grade (`gsb_1g0`, 30), record
-among them, with `signoff/pending` holding no row of these levels. The
-project's own checks passed on all four final databases: a pattern through
-each of the eight scan chains with no wrong bit, the four-state simulation on
-each level's RTL, the target checks (SLVT share, no withdrawn macro), ECO 2's register comparison, and the proofs of ECO 1 and ECO
-2, each also seen to fail on its bad input. The SDC limits no clock slew, so
-the own clock-slew measurement does not apply. `runs/signoff.csv` holds the
-figures of clean-1 (`gsb`), eco1-4 (`gsb_eco1`), eco2-1 (`gsb_eco2`) and
-grade-mend-2 (`gsb_1g0`), written by `signoff run --record`.
+30), ECO 2 (`gsb_eco2`, 30) and the grade (`gsb_1g0`, 30), record among them,
+with `signoff/pending` holding no row of these levels. The project's own
+checks passed on all four final databases: a pattern through each of the
+eight scan chains with no wrong bit and every flip-flop of the netlist on a
+chain, the four-state simulation on each level's RTL, the target checks
+(SLVT share, no withdrawn macro), ECO 2's register comparison, and the proofs
+of ECO 1 and ECO 2, each also seen to fail on its bad input. The SDC limits
+no clock slew, so the own clock-slew measurement does not apply.
+`runs/signoff.csv` holds the figures of clean-1 (`gsb`), eco1-4
+(`gsb_eco1`), scan-eco2-1 (`gsb_eco2`) and grade-mend-2 (`gsb_1g0`), written
+by `signoff run --record`.
 
-Releases 1.0 to 1.2 were built and signed off together in clean-3, the release
-run of release 1.2 (record clean-3, `runs/signoff-clean-3.txt`). clean-5's
-releases 1.0 and 1.1 gave clean-3's figures: the same 38,764 and 38,795
-placed cells, setup at SS +8.5 and +6.0 ps, and hold at FF +9.6 and +9.5 ps.
-The figures of releases 1.0 and 1.1 below are clean-3's, and those of release
-1.3 clean-5's.
+clean-7's releases 1.0 and 1.1 and its grade gave the layouts of clean-5
+(the stage digests, record clean-7), so their figures are clean-3's and
+clean-5's, and its ECO 2 gave scan-eco2-1's, the same ECO made on clean-5's
+release 1.1. The figures of releases 1.0 and 1.1 below are clean-3's, those
+of the grade clean-5's and those of release 1.4's `gsb_eco2` clean-7's.
 
-The hand-off views of the four levels were built and checked on clean-5's
+The hand-off views of the four levels were built and checked on clean-7's
 databases (`make views`, `make eco1-views`, `make eco2-views`, `make
-views-1g0`). ECO 2's abstract is release 1.1's file, its SDC files carry the
-new crossing's exception, and its netlists, parasitics, layout and timing
-models change around the crossing (`runs/eco2-views-clean-5.txt`, integration
-notes, Release 1.3). The grade's abstract is release 1.0's file
-(`runs/views-1g0-clean-5.txt`).
+views-1g0`). ECO 2's abstract is release 1.1's file, and its netlists,
+parasitics, layout and timing models change around the crossing
+(`runs/eco2-views-clean-7.txt`, integration notes, Releases 1.3 and 1.4).
+The grade's abstract is release 1.0's file.
 
-### Release 1.3
+### ECO 2 and the grade
 
-The figures are clean-5's (`runs/signoff-clean-5.txt`, record clean-5).
+The figures are clean-7's (`runs/signoff-clean-7.txt`, record clean-7), and
+the grade's are also clean-5's.
 
 - ECO 2 adds 55 cells and removes 5, moves and resizes none, and routes
-  159 nets again, within x 104.1 to 113.7 um and y 2.2 to 18.4 um. Its eight
-  new flip-flops (the clear ages and the reset synchronizer on `cfg_clk`) are
-  not on the scan chains. Its whole sign-off gave setup at SS +6.1 ps on the
-  store compare into a CAM entry gate, hold at FF +9.5 ps, IR drop 2.25% (VDD)
-  and 1.96% (VSS), and 0
-  pins over the slew and capacitance limits, and the new crossing's path
-  meets its bound of one `clk` period.
+  161 nets again, within x 104.6 to 113.7 um and y 2.2 to 18.4 um. Its eight
+  new flip-flops are scan flip-flops in the `cfg_clk` head of chain 7, which
+  is 827 flip-flops long, and the other chains keep their 819 and their
+  stitching. Its whole sign-off gave setup at SS +6.2 ps on the store compare
+  into a CAM entry gate, hold at FF +9.5 ps, IR drop 2.25% (VDD) and 1.96%
+  (VSS), and 0 pins over the slew and capacitance limits, and the new
+  crossing's path meets its bound of one `clk` period.
 - The grade built from the mended sources gave setup at SS +7.9 ps and hold
   +6.7, +9.8 and +8.0 ps at SS, TT and FF, clock slew 38.3 ps at TT and a worst slew of 300.3 ps at
   SS. The tree that the grade's stages build on the mended netlist had one
@@ -192,30 +206,31 @@ only. The README's figures for the level stay those of eco-cpt-3, on release
 ## Targets and measured results
 
 The figures of releases 1.0 to 1.2 come from clean-3 (`runs/signoff-clean-3.txt`,
-record clean-3 in `runs/runs.rst`) and those of release 1.3 from clean-5
-(`runs/signoff-clean-5.txt`, record clean-5), unless the source names another
-run. Release 1.0's figures
+record clean-3 in `runs/runs.rst`), those of the grade of releases 1.3 and 1.4 from clean-5
+(`runs/signoff-clean-5.txt`, record clean-5), and those of release 1.4's
+`gsb_eco2` from clean-7 (`runs/signoff-clean-7.txt`, record clean-7), unless
+the source names another run. Release 1.0's figures
 in clean-3 are those of rebuild-1 to the last digit and differ from clean-1's
 and clean-2's in the tree stage's mirroring of one hold buffer (record
 clean-3). The grade's requirements are the specification's section The 1.0
 GHz grade.
 
-| target | required | release 1.0 | release 1.1 | release 1.2, `gsb_1g0` | release 1.3, `gsb_eco2` | release 1.3, `gsb_1g0` | source | state |
+| target | required | release 1.0 | release 1.1 | release 1.2, `gsb_1g0` | release 1.4, `gsb_eco2` | releases 1.3 and 1.4, `gsb_1g0` | source | state |
 |---|---|---|---|---|---|---|---|---|
-| setup at SS, 5% OCV, 33 ps uncertainty | slack >= 0 at 1111 ps (grade: 1000 ps), 10 ps aimed at for the grade | +8.5 ps func (store_line into a CAM entry gate), +64.9 ps shift | +6.0 ps func (the same path), +63.3 ps shift | +20.6 ps func (a CAM state register into the read address of `u_array1.u_word0`), +59.2 ps shift | +6.1 ps func (the store compare into a CAM entry gate), +63.2 ps shift | +7.9 ps func (store_line into a CAM entry gate), +29.4 ps shift | sign-off | met; the 10 ps aimed at for the grade is reached in release 1.2 and not in release 1.3 (+7.9 ps) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, 10 ps aimed at for the grade | +29.3, +16.9, +9.6 ps | +29.3, +16.9, +9.5 ps | +10.8, +14.1, +6.9 ps | +29.3, +16.9, +9.5 ps | +6.7, +9.8, +8.0 ps | sign-off | met; the grade is short of the 10 ps aimed at, by 6.9 ps at FF in release 1.2 and 6.7 ps at SS and 8.0 ps at FF in release 1.3 |
-| port registers near the mean clock arrival | 5% (55.6 ps, grade 50 ps), 30 ps in the plan | 29.5 ps at SS, 17.6 ps at FF | 28.0 ps at SS, 17.0 ps at FF | 36.0 ps at SS, 27.0 ps at FF | 28.1 ps at SS, 17.0 ps at FF | 37.4 ps at SS, 25.0 ps at FF | sign-off | met |
+| setup at SS, 5% OCV, 33 ps uncertainty | slack >= 0 at 1111 ps (grade: 1000 ps), 10 ps aimed at for the grade | +8.5 ps func (store_line into a CAM entry gate), +64.9 ps shift | +6.0 ps func (the same path), +63.3 ps shift | +20.6 ps func (a CAM state register into the read address of `u_array1.u_word0`), +59.2 ps shift | +6.2 ps func (store_line into a CAM entry gate), +63.2 ps shift | +7.9 ps func (store_line into a CAM entry gate), +29.4 ps shift | sign-off | met; the 10 ps aimed at for the grade is reached in release 1.2 and not in releases 1.3 and 1.4 (+7.9 ps) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, 10 ps aimed at for the grade | +29.3, +16.9, +9.6 ps | +29.3, +16.9, +9.5 ps | +10.8, +14.1, +6.9 ps | +29.3, +16.9, +9.5 ps | +6.7, +9.8, +8.0 ps | sign-off | met; the grade is short of the 10 ps aimed at, by 6.9 ps at FF in release 1.2 and 6.7 ps at SS and 8.0 ps at FF in releases 1.3 and 1.4 |
+| port registers near the mean clock arrival | 5% (55.6 ps, grade 50 ps), 30 ps in the plan | 29.5 ps at SS, 17.6 ps at FF | 28.0 ps at SS, 17.0 ps at FF | 36.0 ps at SS, 27.0 ps at FF | 28.1 ps at SS, 17.1 ps at FF | 37.4 ps at SS, 25.0 ps at FF | sign-off | met |
 | clock slew | 60 ps | 35.5 ps at TT | 35.7 ps at TT | 39.0 ps at TT | 35.7 ps at TT | 38.3 ps at TT | sign-off | met |
-| slew and capacitance | Liberty limits | 0 pins over; worst 284.4 ps against 320 ps, 18.1 fF against 23.0 fF | 0 pins over; worst 287.9 ps, 18.3 fF | 0 pins over | 0 pins over; worst 288.8 ps, 18.3 fF | 0 pins over; worst 300.3 ps, 19.5 fF | sign-off | met |
+| slew and capacitance | Liberty limits | 0 pins over; worst 284.4 ps against 320 ps, 18.1 fF against 23.0 fF | 0 pins over; worst 287.9 ps, 18.3 fF | 0 pins over | 0 pins over; worst 289.2 ps, 18.3 fF | 0 pins over; worst 300.3 ps, 19.5 fF | sign-off | met |
 | port buffers | a buffer at every data port | 0 ports without | 0 ports without | 0 ports without | 0 ports without | 0 ports without | sign-off | met |
 | DRC and LVS | no marker beyond a stock block's | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | sign-off; DRC draws on clean-3 checked 174 of 200 windows of release 1.0 in 65 draws (drc-2), and 129 and 133 of 200 of releases 1.1 and 1.2 in eleven draws each (drc-1) | met in every draw; 90% of the windows not reached (pending `drc_windows`) |
-| port budgets | 445, 500, 555 ps (grade: 400, 450, 500 ps) | sdc and constrained pass, output setup +286.8 ps at SS | sdc and constrained pass, output setup +289.2 ps at SS | sdc and constrained pass, output setup +140.2 ps at SS | sdc and constrained pass, output setup +287.9 ps at SS | sdc and constrained pass, output setup +172.3 ps at SS | sign-off | met |
+| port budgets | 445, 500, 555 ps (grade: 400, 450, 500 ps) | sdc and constrained pass, output setup +286.8 ps at SS | sdc and constrained pass, output setup +289.2 ps at SS | sdc and constrained pass, output setup +140.2 ps at SS | sdc and constrained pass, output setup +288.2 ps at SS | sdc and constrained pass, output setup +172.3 ps at SS | sign-off | met |
 | load request to forwarded data | at most 6 cycles | 6 | 6 | 6 | 6 | 6 | bench `workload` | met |
 | fill bus | exactly 2 cycles | 2 | 2 | 2 | 2 | 2 | bench `workload` | met |
 | store rate, drain rate, load rate | 1.0, 0.5, 1.5 per cycle | 1.0, 0.5, 1.5 | 1.0, 0.5, 1.5 | 1.0, 0.5, 1.5 | 1.0, 0.5, 1.5 | 1.0, 0.5, 1.5 | bench `workload` | met |
 | replay counters | releases 1.1 and 1.2: saturate at 0xFFFFFFFF | wrap (release 1.0's function) | saturate, proved for all three | release 1.1's RTL, the same proof | release 1.1's RTL, the same proof | release 1.1's RTL, the same proof | `make formal-eco1` | met |
 | ECO 1 frozen | ports, pins, pin order, outline, clock tree, placement kept | not applicable | 0 changes; 357 cells added, 326 removed, none moved or resized, 1,132 nets rerouted | not applicable | not applicable (ECO 2 below) | not applicable | sign-off, frozen and goals | met |
-| ECO 2 frozen | ports, pins, pin order, outline, clock tree, placement kept | not applicable | not applicable | not applicable | 0 changes; 55 cells added, 5 removed, none moved or resized, 159 nets rerouted | not applicable | sign-off, frozen and goals | met |
+| ECO 2 frozen | ports, pins, pin order, outline, clock tree, placement kept | not applicable | not applicable | not applicable | 0 changes; 55 cells added, 5 removed, none moved or resized, 161 nets rerouted | not applicable | sign-off, frozen and goals | met |
 | crossing restart after a reset of one side | interface document, Resets (from release 1.3) | the fault | the fault | the fault | the bench runs `core_reset_ctrl`, `ring_reset_snapshot`, `core_reset_clear` and the four-state power-up order pass, and fail on release 1.1's crossing; proofs of the restart and the clear drops | the same RTL and runs | bench, `make fourstate-eco2`, `make formal-eco2` | met in release 1.3 |
 | grade drop-in | release 1.0's ports, pins, pin order and outline, the same abstract | not applicable | not applicable | 0 changes to ports, pins, pin order and outline; the abstract is release 1.0's file | not applicable | 0 changes to ports, pins, pin order and outline; the abstract is release 1.0's file | sign-off, frozen; `make views-1g0` | met |
 | SLVT share | at most 32% of cells | 0.8% (319 of 38,764 cells) | 0.8% (319 of 38,795 cells) | 1.1% (444 of 39,325 cells) | 0.8% (319 of 38,845 cells) | 1.0% (378 of 39,766 cells) | `make check-targets` | met |
@@ -226,9 +241,9 @@ GHz grade.
 | size | about 33,000 cells, at most 66,000 | 33,038 synthesized, 30,669 logic cells, 38,764 placed and 3,312 taps | 33,045 synthesized, 30,687 logic cells, 38,795 placed and 3,312 taps | 33,045 synthesized, 30,687 logic cells, 39,325 placed and 3,312 taps | 33,182 synthesized, 30,761 logic cells, 38,845 placed and 3,312 taps | 33,182 synthesized, 30,761 logic cells, 39,766 placed and 3,312 taps | sign-off | met |
 | bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 100% and 100%, 100% and 90% | pass, 98.5% and 98.0% (the three saturation branches are proved, not simulated), 100% and 90% | pass at 1000 ps, 98.5% and 98.0%, 100% and 90% | pass, 98.6% and 98.0%, 100% and 90% | pass at 1000 ps, 98.6% and 98.0%, 100% and 90% | sign-off | met |
 | mutant survivors | a test for each | formal properties for 107 and 12, arguments for 104 and seed 11's 107 | the same, the saturation proof for seed 1's mutant 2, and properties for 13 survivors of the extra draws with an argument for the fourteenth (`tb/survivors.rst`) | release 1.1's | release 1.1's, and the ECO 2 section of `tb/survivors.rst` for the mended crossing | as `gsb_eco2` | `make formal`, `make formal-eco1` in CI | met |
-| scan chains | eight, every flop | 8 x 819 flip-flops, a pattern through each | the same | 8 x 819 flip-flops, a pattern through each | 8 x 819 flip-flops, a pattern through each; ECO 2's eight flip-flops off the chains | 8 x 819 flip-flops, a pattern through each; the eight new flip-flops off the chains | scan shift on each final database | met |
+| scan chains | eight, every flop | 8 x 819, all 6,552 flip-flops, a pattern through each | the same | 8 x 819, all 6,552 flip-flops, a pattern through each | 7 x 819 and 827 (chain 7), all 6,560 flip-flops, a pattern through each | 8 x 820, all 6,560 flip-flops, a pattern through each | scan shift on each final database, with the chains compared with the netlist's flip-flops | met |
 | protocol models | exhaustive within five minutes | three models pass (26 s, 180 s, 118 s) | unchanged | unchanged | unchanged | unchanged | `make model` | met |
-| sign-off | SIGNOFF PASS at every target | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | clean-3 | met |
+| sign-off | SIGNOFF PASS at every target | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | clean-3, clean-5 and clean-7 | met |
 
 The planned size of about 48,000 cells was corrected at RTL freeze to the
 measured one, about 33,000 cells at `LINE_ENTRIES` = 64, and the locked cell
@@ -238,9 +253,9 @@ What is left, all outside the sign-off's verdict:
 
 - Power and IR drop are estimates, because the `fakeregfile_64x64` macros have
   only a typical timing view and the power that their Liberty states.
-- The margins of the released levels are small: 8.5 ps, 6.0 ps and 6.1 ps of
+- The margins of the released levels are small: 8.5 ps, 6.0 ps and 6.2 ps of
   setup at SS on the store compare (releases 1.0, 1.1 and ECO 2) and 9.6 ps,
-  9.5 ps and 9.5 ps of hold at FF, in clean-3 and clean-5.
+  9.5 ps and 9.5 ps of hold at FF, in clean-3 and clean-7.
   Flat timing at a chip top can read hold inside a block a few ps worse than
   the block's own views do, so the top should time the block flat at FF.
 - Clean builds of one commit do not always agree. clean-1 and clean-2 gave
@@ -259,9 +274,10 @@ What is left, all outside the sign-off's verdict:
   90% aimed at was not reached, since the draw favours windows with many wires
   and the last draws added two to five windows each. This stands open in
   `signoff/pending`. Most of the unchecked windows lie over the macro columns
-  at the west and east edges. Nine draws on ECO 2's final database of eco2-1
-  (the default and seeds 1 to 8) checked 125 of the 200 windows (62.5%) and the
-  whole box of its changed cells, and clean-5 drew once on each level.
+  at the west and east edges. Nine draws on release 1.4's ECO 2 (clean-7's
+  default draw and seeds 1 to 8 on scan-eco2-1's equal database,
+  `runs/drc-draws-clean-7-eco2.txt`) checked 125 of the 200 windows (62.5%)
+  and the whole box of its changed cells, and clean-7 drew once on each level.
 - No simulation reaches a saturated counter. The saturation is proved on
   `gsb_cfg_crossing` alone, from a free start state, with the clear taken from
   the crossing's own capture signals, so the ring-side path of a clear is
@@ -275,7 +291,7 @@ What is left, all outside the sign-off's verdict:
   properties and one argument (`tb/survivors.rst`), which the sign-off's
   mutants check does not count, since it counts only testbench runs.
 - The grade's hold is short of the 10 ps aimed at: +6.9 ps at FF in release
-  1.2, and +6.7 ps at SS and +8.0 ps at FF in release 1.3, whose worst at SS is a
+  1.2, and +6.7 ps at SS and +8.0 ps at FF in releases 1.3 and 1.4, whose worst at SS is a
   fill-bus input into the fill pipe's first stage. The routed repair repairs
   hold to 12 ps, and the route of every signal net that it needs to converge
   loses some of it (record clean-3).
@@ -285,15 +301,18 @@ What is left, all outside the sign-off's verdict:
   that leaf, is unchanged, so another netlist can give another such leaf,
   which the round then finds by its slew.
 - In the grade the `store_line` flip-flops, which launch early by design, sit
-  36.0 ps (release 1.2) and 37.4 ps (release 1.3) before the mean clock arrival
+  36.0 ps (release 1.2) and 37.4 ps (releases 1.3 and 1.4) before the mean clock arrival
   at SS. The sign-off's bound of 5% of
   the period (50 ps) is met and the plan's 30 ps is not.
 - The placer put the grade's first fill-bus stage in the east strip, not at
   copy 0's inside edge as the specification plans, so the fill-bus inputs'
   setup constraints in the grade's timing model are up to 171 ps larger than
   release 1.0's at SS. The 500 ps budget is met.
-- ECO 2's eight new flip-flops are off the scan chains, so scan does not test
-  them.
+- ECO 2 stitches its eight new flip-flops into the `cfg_clk` head of chain 7,
+  where the plan puts the configuration domain, and leaves the other chains as
+  they are, so `gsb_eco2`'s chain 7 has 827 flip-flops and a shift takes 827
+  cycles, where the flow's balanced stitching of the same 6,560 flip-flops
+  (the grade's) takes 820.
 - The mend needs the power-up order that the interface document now states
   (`cfg_rst_n` asserted at least one `cfg_clk` cycle before `rst_n` is
   released). With `cfg_rst_n` asserted after `rst_n` is released, the
@@ -346,9 +365,18 @@ between release 1.1's netlist and the patched one, by random patterns through
 every cone and an ABC proof of the rest, and fails unless they are exactly the
 crossing's two acknowledges and three pending clears and the eight new
 flip-flops. `patch.tcl` then also creates those flip-flops with the patched
-netlist's names and master, off the scan chains, and joins each to the
-`cfg_clk` leaf net of the built tree nearest to it, the synchronizer's second
-stage to its first stage's leaf. Its sessions read `eco/eco2/setup.tcl`,
+netlist's names as the scan twins of its masters, as the flow's scan stage
+swaps every flip-flop, and joins each to the `cfg_clk` leaf net of the built
+tree nearest to it, the synchronizer's second stage to its first stage's leaf.
+It stitches them into the `cfg_clk` head of chain 7 (`eco/eco2/scan.tcl`):
+each one, or the synchronizer's two stages in turn, follows the chain-7
+flip-flop nearest to it on its own leaf and takes that flip-flop's scan-enable
+net, the first of them taking the net that fed that flip-flop's successor and
+the successor taking the last one's output, so every other link keeps its net
+and buffers and the chain crosses no leaf boundary that it did not cross
+before. The patch then traces every chain in the database, writes the chain
+list (`build/gsb_eco2/scan_chains.tsv`) that the scan shift of its final
+database reads, and fails unless every flip-flop is on exactly one chain. Its sessions read `eco/eco2/setup.tcl`,
 which takes the level's constraints, `constraints/gsb_eco2.sdc`.
 `make test-eco2-registers` holds the comparison to its expected set by
 requiring it to fail against release 1.0's netlist, which lacks ECO 1.
@@ -393,7 +421,8 @@ at SS gets a buffer beside its driver for its far loads, and only the changed
 nets and the nets over the new cells are routed again. `make
 signoff` runs every stage of release 1.0 to the layout stream, its whole
 sign-off and the project's own checks on its final database (scan shift
-through every chain, the four-state simulation and the target checks), and
+through every chain, with the chains' total length and names compared with
+the netlist's flip-flops, the four-state simulation and the target checks), and
 then `make signoff-eco1`, which builds ECO 1 on that database (`make eco1`),
 runs its whole sign-off and the same own checks on its final database and
 patched RTL, and the saturation proof, and then `make signoff-eco2`, which
